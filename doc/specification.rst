@@ -1,0 +1,398 @@
+==========================================
+Monza-DDP delay-Doppler azimuth processor
+==========================================
+
+1 Design
+========
+
+Monza-DDP is the delay-Doppler azimuth processor of the SAR radar altimeter
+payload ASIC. It is hardened as one flat IHP SG13G2 block, ``monza_ddp``,
+clocked at 103 MHz (9.71 ns). The altimeter transmits closed bursts of 64
+pulses, and the deramp front end delivers 128 complex samples per pulse. The
+block stores a burst row by row in a corner-turn buffer of eight 1024x32
+SRAMs, then reads it column by column at one sample per cycle. Each column of
+64 pulses is rotated by a steering phase that is quadratic in the pulse
+number, transformed by a 64-point delay-feedback FFT and rotated again by a
+slant-range phase that is quadratic in the beam index. The 64 beams of each
+column leave on the east edge in bit-reversed order, tagged with their index.
+Six coefficients per burst arrive over a register ring on a 25 MHz clock that
+is asynchronous to the core clock.
+
+The block sits between the deramp front end (west) and the range-FFT block
+(east). It is busy for about 16,500 cycles of each burst and is clock-gated
+for the rest. The ports, the ring protocol and the register map are given in
+the interface document (Monza-DDP interface, all sections).
+
+2 Data path
+===========
+
+2.1 Units
+---------
+
+The units below are instantiated once each under the top ``monza_ddp``.
+
+=============================  =======================  ==============================================
+Unit                           Module                   Function
+=============================  =======================  ==============================================
+Burst writer                   ``ddp_burst_writer``     Input handshake, burst framing, write port
+Corner-turn buffer             ``ddp_corner_buffer``    Eight SRAMs, read address walk, read capture
+Beam-steering rotator          ``ddp_steer_rotator``    Steering phase, CORDIC, gain scaling
+Azimuth FFT                    ``ddp_azimuth_fft``      64-point radix-2 squared SDF FFT
+Slant-range corrector          ``ddp_range_corrector``  Range phase, CORDIC, output rounding
+Burst sequencer                ``ddp_burst_sequencer``  Burst states, read schedule, clock enables
+Register ring node             ``ddp_ring_node``        Ring protocol, shadow registers, status
+=============================  =======================  ==============================================
+
+Shared leaf modules are ``ddp_cordic_stage`` and the wrappers
+``ddp_sram_1024x32`` (around ``RM_IHPSG13_1P_1024x32_c2_bm_bist``),
+``ddp_clock_gate`` (around ``sg13g2_slgcp_1``), ``ddp_sync_2ff`` and
+``ddp_reset_sync``. Every SRAM, clock gate and synchronizer is instantiated
+through its wrapper.
+
+2.2 Number format
+-----------------
+
+Data are two's complement. ``DATA_WIDTH`` (W) is the internal word width,
+18 as built and allowed from 17 to 20. A word has F = W - 17 fraction bits
+relative to the 16-bit sample, so the sample value s is held as s * 2^F, and
+the word has one integer guard bit above the 16-bit range. In the following,
+values are stated in units of one input sample LSB.
+
+RHE(v, k) denotes v / 2^k rounded to the nearest integer, with ties to the
+even integer. It is the only rounding operation in the block. Right shifts
+inside the CORDIC iterations are arithmetic (floor) shifts.
+
+Phases are unsigned 24-bit fractions of a turn. All phase arithmetic is
+modulo 2^24, and coefficients are taken modulo 2^24 as well, so their sign
+convention is immaterial.
+
+2.3 Corner-turn buffer
+----------------------
+
+Pulse n (0 to 63) and sample m (0 to 127) of a burst are stored in bank
+n[5:3] at address {n[2:0], m[6:0]}. A word holds I in bits 31:16 and Q in
+bits 15:0. The writer stores samples in arrival order, so a pulse fills one
+bank. After the burst is complete, the buffer is read in column order: column
+m = 0 to 127, and within it pulse n = 0 to 63, one read per cycle. At most one
+bank is enabled in any cycle.
+
+Read issue is the cycle in which a read address is on the macro pins. The
+macro samples the address at the end of that cycle, the bank's capture
+register loads the data at the end of the next, and the merge register one
+cycle later.
+
+2.4 CORDIC rotation
+-------------------
+
+Both rotators multiply a complex value by exp(+j * 2 * pi * phi / 2^24), so a
+positive phase turns the vector counter-clockwise. Each CORDIC is computed in
+the same steps.
+
+1. Quadrant. With q = phi[23:22], the input (x, y) becomes (x, y), (-y, x),
+   (-x, -y) or (y, -x) for q = 0, 1, 2 or 3. This step is exact.
+2. Residual angle. z0 = phi[21:0], a value from 0 to a quarter turn, in a
+   signed 25-bit register.
+3. Sixteen iterations, i = 0 to 15, two per pipeline stage. With d = +1 when
+   z >= 0 and d = -1 otherwise:
+   x' = x - d * (y >>> i), y' = y + d * (x >>> i), z' = z - d * A(i).
+4. Gain. The result is RHE(x16 * 39797, 16) and RHE(y16 * 39797, 16), which
+   removes the CORDIC gain of 1.646760258.
+
+The angle table A(i) = round(atan(2^-i) / (2 * pi) * 2^24) is given below.
+
+====  =========  ====  =========  ====  =========  ====  =========
+i     A(i)       i     A(i)       i     A(i)       i     A(i)
+====  =========  ====  =========  ====  =========  ====  =========
+0     2097152    4     166669     8     10430      12    652
+1     1238021    5     83416      9     5215       13    326
+2     654136     6     41718      10    2608       14    163
+3     332050     7     20860      11    1304       15    81
+====  =========  ====  =========  ====  =========  ====  =========
+
+2.5 Beam-steering rotator
+-------------------------
+
+The steering phase of pulse n is phi_s(n) = S0 + S1 * n + S2 * n^2, restarted
+for every column. The input word is the sample s * 2^F (W bits). The CORDIC
+x and y registers are W + 1 bits wide, and the output after the gain step is
+W bits.
+
+2.6 Azimuth FFT
+---------------
+
+The FFT computes X(k) = sum over n of x(n) * exp(-j * 2 * pi * n * k / 64) on
+each column, in the radix-2 squared decimation-in-frequency form with three
+stage pairs (spans L = 64, 16 and 4). A column enters in pulse order. Within
+each block of L positions, a stage pair performs these steps.
+
+1. BF2I. For i < L/2, positions i and i + L/2 become their sum and their
+   difference. The word grows by one bit.
+2. BF2II. In each half of the block, for i < L/4, positions i and i + L/4
+   become a + b' and a - b', where b' is b in the first half and -j * b in the
+   second. The word grows by one bit.
+3. Halving. Each part becomes RHE(v, 1).
+4. Twiddle, after the first and second pairs only. Position r * L/4 + i
+   (r = 0 to 3) is multiplied by W_L^(i * rev2(r)), where rev2 swaps the two
+   bits of r and W_L = exp(-j * 2 * pi / L). The factor is taken from the
+   table T(e) = (round(cos(2 * pi * e / 64) * 2^14),
+   round(-sin(2 * pi * e / 64) * 2^14)), a pair of 16-bit words, with
+   e = (64 / L) * i * rev2(r). The product (a + jb)(c + jd) is
+   (RHE(a * c - b * d, 14), RHE(a * d + b * c, 14)).
+
+The outputs of the three pairs are W + 1, W + 2 and W + 3 bits wide. Output
+position p (0 to 63) holds bin k = rev6(p), the bit reversal of p, so the
+beams leave in bit-reversed order. The beam index is k. Its signed bin index
+q is k for k < 32 and k - 64 otherwise.
+
+2.7 Slant-range corrector
+-------------------------
+
+The range phase of beam q in column m is
+phi_r = m * (R0 + R1 * q + R2 * q^2). The input word is the FFT output (W + 3
+bits), the CORDIC registers are W + 4 bits, and the output after the gain step
+is W + 3 bits. The beam output is then RHE(v, F) saturated to the 16-bit range
+-32768 to 32767. Saturation happens at this point only.
+
+2.8 Word widths and the no-wrap proof
+-------------------------------------
+
+Every value is bounded by its magnitude. A 16-bit sample has a magnitude of
+at most 32768 * sqrt(2) = 46,341 (M below). The table below derives the bound
+at each point and the range of its register, both in sample LSBs. A register
+of b bits with F fraction bits holds +/-2^(b - 1 - F), which is 2^(b - 18) *
+65,536 at F = 1.
+
+==================================  ==========  =================  ===========
+Point                               Bits        Magnitude bound    Range
+==================================  ==========  =================  ===========
+Sample word                         W           46,341             65,536
+Steering CORDIC x, y (gain 1.647)   W + 1       76,312             131,072
+Steering output                     W           46,341             65,536
+FFT pair 1, after BF2I              W + 1       92,682             131,072
+FFT pair 1, after BF2II             W + 2       185,364            262,144
+FFT pair 1 output (halved)          W + 1       92,682             131,072
+FFT pair 2, after BF2II             W + 3       370,728            524,288
+FFT pair 2 output                   W + 2       185,364            262,144
+FFT pair 3, after BF2II             W + 4       741,456            1,048,576
+FFT pair 3 output                   W + 3       370,728            524,288
+Range CORDIC x, y (gain 1.647)      W + 4       610,502            1,048,576
+Range output before saturation      W + 3       370,728            524,288
+==================================  ==========  =================  ===========
+
+Rotations and the twiddle products keep the magnitude (a twiddle's magnitude
+is at most 1 + 2^-14), and each rounding adds at most half an LSB to a part.
+The margin at every point is at least 29% of the range, far above the
+accumulated rounding, so no internal value can wrap for any 16-bit input. The
+worst cases are full-scale samples of both signs (I = Q = 32,767 and
+I = Q = -32,768) rotated by an eighth of a turn (S0 = 0x200000), and a column of
+64 equal full-scale samples rotated again by an eighth of a turn in the
+corrector. The model tests hold every bound at these cases.
+
+2.9 Latency and throughput
+--------------------------
+
+Each beam leaves L cycles after its column's read issue plus its position in
+the column. L is a fixed count, readable in the LATENCY register. The table
+below shows how it is made up.
+
+====================================================  ======
+Segment                                               Cycles
+====================================================  ======
+Read issue, bank capture register, merge register     3
+Steering rotator (quadrant, 8 stages, gain)           11
+Azimuth FFT (63 cycles of fill and the stage registers) 75
+Range corrector (quadrant, 8 stages, gain)            11
+Output rounding, saturation and register              2
+Total L                                               102
+Specification limit                                   113
+====================================================  ======
+
+A burst's last beam leaves d + 8,191 + L cycles after its last input sample,
+where d (at most 8) is the wait from the last sample to the first read. With
+L = 102 this is at most 8,301, against the specification's limit of 8,320.
+
+3 Sequencing
+============
+
+3.1 Burst states
+----------------
+
+The burst sequencer has five states.
+
+=======  ==========================================================  ===========
+State    Activity                                                    smp_ready
+=======  ==========================================================  ===========
+IDLE     Waits for a sample. Writer and buffer clocks gated          May rise
+WRITE    Writes the burst, 8,192 samples                             May rise
+FULL     Waits for the last write, at most 8 cycles                  Low
+READ     Issues 8,192 column-order reads, one per cycle              Low
+DRAIN    Waits until the last beam of the burst has left             Low
+=======  ==========================================================  ===========
+
+``smp_ready`` is a register and is raised only while the writer and buffer
+clock gates are open. In IDLE and in the gaps between pulses those gates are
+closed. The sequencer opens them on a registered ``smp_valid``, and raises
+``smp_ready`` once they are open, so no accepted sample meets a stopped clock.
+``smp_ready`` falls at the edge that accepts the 8,192nd sample. The
+pipeline clocks are open from READ until the last beam has left.
+
+3.2 Framing
+-----------
+
+A burst starts with an accepted sample whose ``smp_first`` is high, in IDLE
+or WRITE. A sample without ``smp_first`` in IDLE is accepted and dropped. A
+sample with ``smp_first`` in WRITE abandons the partial burst and starts a
+new one with that sample as pulse 0, sample 0. Both cases add one to the
+framing-error counter.
+
+3.3 Coefficient commit
+----------------------
+
+The six coefficients S0, S1, S2, R0, R1 and R2 are written over the ring into
+shadow registers in the ring domain. The controller then writes ARM. Commit
+is a four-phase handshake between the domains.
+
+1. ARM sets the commit request in the ring domain.
+2. At the next burst start, the core, seeing the synchronized request and no
+   acknowledge of its own, copies the shadow registers into the active
+   registers, adds one to the commit counter and raises its acknowledge.
+3. The ring, seeing the synchronized acknowledge, drops the request and clears
+   the written mask.
+4. The core, seeing the synchronized request low, drops its acknowledge.
+
+Shadow writes and ARM are refused (no ``ack``) while the request or the
+synchronized acknowledge is high, so the shadow values are stable whenever the
+core can copy them. A written mask records which of the six shadow registers
+have been written since the last ring reset or completed commit, and ARM is
+refused until all six bits are set. Each ARM therefore needs six accepted
+writes since the previous commit, and a burst can never commit a mix of old
+and new shadow values. The shadow registers have no reset, so a ring reset
+cannot change them under a copy. Their contents are undefined after a ring
+reset until rewritten.
+
+A commit is taken only at a burst start (IDLE or WRITE), so coefficients never
+change under a burst that is still in the pipeline.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Both run at 25 MHz in scan
+shift.
+
+============  ========================  ===========  ==========
+Clock         Function                  func         shift
+============  ========================  ===========  ==========
+``clk``       Core clock                9.71 ns      40 ns
+``ring_clk``  Register ring             40 ns        40 ns
+============  ========================  ===========  ==========
+
+Uncertainty is 0.29 ns for setup and 50 ps for hold in both modes. Setup is
+signed off at the slow corner (1.08 V, 125 C), hold at every corner.
+
+4.2 Clock gating
+----------------
+
+Gating is in two levels. Root gates sit next to the clock root, one each for
+the writer, the buffer (SRAM clocks included), the rotator, the FFT and the
+corrector. Their enables are registered outputs of the sequencer, which is
+placed beside them, because the enable path to a gate at the root loses the
+whole insertion delay. Register banks with enables (capture registers,
+coefficient registers, shadow registers) have gates of their own. Only the
+sequencer, the input handshake, the ring node and the synchronizers run
+between bursts. Every gate is forced open by ``scan_en``.
+
+4.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+synchronously through ``ddp_reset_sync``, two flops in the domain's own clock.
+In ``scan_mode`` the synchronizers are bypassed by the reset pins. The effect
+of each reset alone is given below.
+
+``rst_n`` alone abandons the burst in progress and clears the sequencer, the
+pipeline controls, the six active coefficients and the burst, commit and
+framing-error counters. ``smp_ready``, ``beam_valid`` and
+``beam_meta_valid`` are low during the reset. ``smp_ready`` stays low for at
+least three cycles after the release, until the request synchronizer has
+refilled, so that a pending commit is taken at the first burst start. The
+ring domain, the shadow registers and a pending commit request are not
+affected. The controller must commit again before the next burst, because the
+active coefficients are zero after the reset. A burst whose beams are cut
+short by the reset is recognised by the rule in the interface document
+(section 4.3).
+
+``ring_rst_n`` alone drops every ring beat, clears the commit request and the
+written mask and holds the ring outputs low. Processing goes on with the
+active coefficients. A commit that the core had already begun can still
+complete in the first cycles of a ring reset, so the commit counter tells the
+controller which coefficients are active. Status reads are not acknowledged
+until the ring's synchronizers have refilled after its reset, nor while the
+core is in reset.
+
+4.4 Modes
+---------
+
+The two modes are set by the test pins.
+
+========  ===========  =========  ==================================
+Mode      scan_mode    scan_en    Function
+========  ===========  =========  ==================================
+func      0            0          Functional
+shift     1            1          Scan shift at 25 MHz on both clocks
+========  ===========  =========  ==================================
+
+Scan is full, in four chains balanced by length. Flops are replaced after the
+floorplan and stitched by location after global placement. A chain that
+passes from one clock to the other does so through a lockup latch, and no
+chain ends on a synchronizer's first stage.
+
+5 Crossings
+===========
+
+The crossings between ``clk`` and ``ring_clk`` are listed below. Each is
+bounded by a maximum delay in the constraints, and no clock group is
+declared.
+
+=============================  ==================  ===========================
+Signal                         Direction           Scheme
+=============================  ==================  ===========================
+Commit request                 ring to core        Two-flop synchronizer
+Commit acknowledge             core to ring        Two-flop synchronizer
+Shadow registers (144 bits)    ring to core        Qualified by the request
+Burst, commit, framing counts  core to ring        Gray code, one synchronizer a bit, one more register
+Busy flag                      core to ring        Two-flop synchronizer
+Core-in-reset flag             core to ring        Three-flop reset synchronizer from ``rst_n``
+``rst_n``, ``ring_rst_n``      pins to each domain  Reset synchronizer
+=============================  ==================  ===========================
+
+The core-in-reset flag is asserted asynchronously by ``rst_n`` and released
+three ring cycles after it. A core reset clears the Gray counters in one step
+that can change several bits, so a ring sample taken at that moment can be
+torn. The torn value needs three ring edges to reach the read register, and
+the flag blocks status reads for at least that long.
+
+6 Floorplan and power
+=====================
+
+The outline is a rectangle of aspect ratio 1.5:1 (width to height) at a
+starting utilization of 53%. Utilization counts the standard-cell area of the
+scan-replaced netlist and the eight macros over the core area. The exact
+outline is fixed at RTL freeze.
+
+The SRAMs stand in two rows of four along the north and south core edges,
+from the west end. The north row is placed R0 and the south row MX, so that
+every pin edge faces the central channel. The writer sits at the west end of
+the channel, next to the sample pins. The read merge, the sequencer with the
+root clock gates, and the pipeline occupy the east end of the channel and the
+strip east of the SRAM rows, with the beam pins on the east edge. The ring
+node sits in the south-east corner beside the ring pins, which with the clock,
+reset and test pins are placed on the south edge east of the south SRAM row.
+
+The block grid uses Metal1 rails, horizontal Metal5 stripes across the whole
+core (they also cross the SRAMs' Metal4 supply pins) and vertical TopMetal1
+stripes, which are the block's supply pins. TopMetal2 belongs to the chip
+grid. Signals route on Metal1 to TopMetal1. The static IR drop is at most 3%
+per rail.

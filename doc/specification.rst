@@ -89,7 +89,8 @@ positive phase turns the vector counter-clockwise. Each CORDIC is computed in
 the same steps.
 
 1. Quadrant. With q = phi[23:22], the input (x, y) becomes (x, y), (-y, x),
-   (-x, -y) or (y, -x) for q = 0, 1, 2 or 3. This step is exact.
+   (-x, -y) or (y, -x) for q = 0, 1, 2 or 3. This step is exact, and its
+   result is held in the x and y registers of the iterations.
 2. Residual angle. z0 = phi[21:0], a value from 0 to a quarter turn, in a
    signed 25-bit register.
 3. Sixteen iterations, i = 0 to 15, two per pipeline stage. With d = +1 when
@@ -171,8 +172,10 @@ Steering output                     W           46,341             65,536
 FFT pair 1, after BF2I              W + 1       92,682             131,072
 FFT pair 1, after BF2II             W + 2       185,364            262,144
 FFT pair 1 output (halved)          W + 1       92,682             131,072
+FFT pair 2, after BF2I              W + 2       185,364            262,144
 FFT pair 2, after BF2II             W + 3       370,728            524,288
 FFT pair 2 output                   W + 2       185,364            262,144
+FFT pair 3, after BF2I              W + 3       370,728            524,288
 FFT pair 3, after BF2II             W + 4       741,456            1,048,576
 FFT pair 3 output                   W + 3       370,728            524,288
 Range CORDIC x, y (gain 1.647)      W + 4       610,502            1,048,576
@@ -180,13 +183,19 @@ Range output before saturation      W + 3       370,728            524,288
 ==================================  ==========  =================  ===========
 
 Rotations and the twiddle products keep the magnitude (a twiddle's magnitude
-is at most 1 + 2^-14), and each rounding adds at most half an LSB to a part.
-The margin at every point is at least 29% of the range, far above the
-accumulated rounding, so no internal value can wrap for any 16-bit input. The
-worst cases are full-scale samples of both signs (I = Q = 32,767 and
-I = Q = -32,768) rotated by an eighth of a turn (S0 = 0x200000), and a column of
-64 equal full-scale samples rotated again by an eighth of a turn in the
-corrector. The model tests hold every bound at these cases.
+is at most 1 + 2^-14). The bounds in the table are those of exact arithmetic.
+Each RHE adds at most half an LSB to a part and each floor shift of a CORDIC
+iteration at most one LSB, and every later stage pair of the FFT doubles an
+earlier error. A value can therefore exceed its bound by at most 0.05% of the
+bound at W = 17, and by less at wider words. The margin at every point is at
+least 29% of the range, far above this allowance, so no internal value can
+wrap for any 16-bit input. The worst cases are full-scale samples of both
+signs (I = Q = 32,767 and I = Q = -32,768) rotated by an eighth of a turn
+(S0 = 0x200000), and a column of 64 equal full-scale samples
+(I = Q = -32,768) that the corrector turns again by an eighth of a turn for
+every column step (R0 = 0x200000). The model tests hold every value at these
+cases below the range of its register and within its bound plus the
+allowance.
 
 2.9 Latency and throughput
 --------------------------

@@ -90,7 +90,9 @@ time. While ``smp_valid`` is held high and the block is able to take a burst
 (IDLE or WRITE), ``smp_ready`` is high within four cycles and stays high until
 ``smp_valid`` falls or the 8,192nd sample of the burst is accepted. A pulse
 offered without gaps is therefore taken at one sample per cycle after the
-first few cycles. ``smp_ready`` falls at the edge that accepts the 8,192nd
+first few cycles. After a gap of two or more cycles ``smp_ready`` returns in
+the fourth cycle of ``smp_valid``, and it can stay high for two cycles after
+``smp_valid`` falls. ``smp_ready`` falls at the edge that accepts the 8,192nd
 sample and stays low until the last beam of the burst has left. It is low
 during a core reset and for at least three cycles after it.
 
@@ -136,7 +138,11 @@ node's window (``ring_in_addr[7:4]`` equal to 4, set by the parameter
 * A refused access passes the data unchanged with ``ring_out_ack`` low.
 
 Other beats pass unchanged. During a ring reset every ``ring_out_*`` is low
-and incoming beats are dropped.
+and incoming beats are dropped. The node leaves reset at the second rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises, and beats at those two edges
+are dropped as during the reset. Cycle counts after a reset in this document
+are rising edges of the domain's own clock after the reset pin rises. An
+asynchronous release can add one.
 
 4.2 Register map
 ----------------

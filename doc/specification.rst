@@ -217,8 +217,9 @@ Specification limit                                   113
 ====================================================  ======
 
 A burst's last beam leaves d + 8,191 + L cycles after its last input sample,
-where d (at most 8) is the wait from the last sample to the first read. With
-L = 102 this is at most 8,301, against the specification's limit of 8,320.
+where d is the wait from the last sample to the first read. FULL lasts one
+cycle, so d is 2, and with L = 102 the last beam leaves 8,295 cycles after the
+last sample, against the specification's limit of 8,320.
 
 3 Sequencing
 ============
@@ -243,7 +244,10 @@ clock gates are open. In IDLE and in the gaps between pulses those gates are
 closed. The sequencer opens them on a registered ``smp_valid``, and raises
 ``smp_ready`` once they are open, so no accepted sample meets a stopped clock.
 ``smp_ready`` falls at the edge that accepts the 8,192nd sample. The
-pipeline clocks are open from READ until the last beam has left.
+pipeline clocks are open from READ until the last beam has left. DRAIN lasts
+L + 3 cycles from the last read issue, so the beam output registers have been
+cleared before the pipeline gates close. BURST_COUNT counts one, and the busy
+bit falls, three cycles after the burst's last beam.
 
 3.2 Framing
 -----------
@@ -280,7 +284,9 @@ cannot change them under a copy. Their contents are undefined after a ring
 reset until rewritten.
 
 A commit is taken only at a burst start (IDLE or WRITE), so coefficients never
-change under a burst that is still in the pipeline.
+change under a burst that is still in the pipeline. The copy, the acknowledge
+and the count take effect one cycle after the burst's first sample is
+accepted.
 
 4 Clocks, resets and modes
 ==========================
@@ -378,7 +384,9 @@ Core-in-reset flag             core to ring        Three-flop reset synchronizer
 =============================  ==================  ===========================
 
 The core-in-reset flag is asserted asynchronously by ``rst_n`` and released
-three ring cycles after it. A core reset clears the Gray counters in one step
+three ring cycles after it. The ring node holds the flag one ring cycle longer
+than its synchronizer, because a core reset shorter than a ring cycle can tear
+the Gray sample taken at the first ring edge after the release. A core reset clears the Gray counters in one step
 that can change several bits, so a ring sample taken at that moment can be
 torn. The torn value needs three ring edges to reach the read register, and
 the flag blocks status reads for at least that long.

@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=back_to_back",

@@ -16,6 +16,8 @@ module monza_ddp_tb;
   localparam int LATENCY_VALUE = 102;
   localparam int READY_WITHIN  = 4;
   localparam int RESET_HOLD    = 3;
+  localparam int DRAIN_TAIL    = 3;
+  localparam int RING_WAKE     = 2;
   localparam int MAX_ERRORS    = 20;
   localparam int MAX_BEATS     = 64;
 
@@ -270,7 +272,7 @@ module monza_ddp_tb;
   endfunction
 
   function automatic bit input_able();
-    return rst_n && !reset_at_edge && !outstanding() && cycle > last_beam_cycle
+    return rst_n && !reset_at_edge && !outstanding() && cycle > last_beam_cycle + DRAIN_TAIL
            && cycle > reset_release_cycle + RESET_HOLD;
   endfunction
 
@@ -611,9 +613,13 @@ module monza_ddp_tb;
       return;
     end
 
-    // A beat can be dropped while the node leaves its reset.
-    if (ring_edges - ring_release_edge < 8 && seen == '0)
+    // Beats at the first two edges after the release are dropped.
+    if (ring_edges - ring_release_edge < RING_WAKE) begin
+      if (seen != '0)
+        mismatch($sformatf("ring beat %h at edge %0d after the ring reset release came out as %h",
+                           sent, ring_edges - ring_release_edge + 1, seen));
       return;
+    end
 
     if (seen.valid != sent.valid || seen.write != sent.write || seen.addr != sent.addr)
       mismatch($sformatf("ring beat %h came out as %h", sent, seen));
@@ -1067,9 +1073,7 @@ module monza_ddp_tb;
   // Ring reset during a commit and during a shadow write
   task automatic test_ring_reset();
     beat_t       result;
-    logic        first_write_taken;
     logic [23:0] count;
-    int          written;
     int          active;
     int          pending;
     int          commits;
@@ -1106,26 +1110,17 @@ module monza_ddp_tb;
     ring_reset_level(1'b1);
     ring_drive(write_beat(REG_S0, coefficients[SCENE_A_ZERO][0]));
     ring_sync(result);
-    first_write_taken = result.ack;
     ring_drive('0);
     wait_ring(9);
-    expect_read(REG_COMMIT, {23'h0, first_write_taken}, "COMMIT mask after ring reset in a write");
+    expect_read(REG_COMMIT, 24'h000000, "COMMIT mask after ring reset in a write");
     arm(1'b0);
 
-    written = first_write_taken ? 1 : 0;
-    for (int k = 1; k < 6; k++) begin
+    // ARM is refused until six writes have been accepted since the reset.
+    for (int k = 0; k < 6; k++) begin
       expect_write(4'(k), coefficients[SCENE_A_ZERO][k], 1'b1, "shadow register");
-      written++;
-      if (written < 6)
+      if (k < 5)
         arm(1'b0);
     end
-    if (!first_write_taken) begin
-      expect_write(REG_S0, coefficients[SCENE_A_ZERO][0], 1'b1, "shadow register");
-      written++;
-    end
-    outcome = first_write_taken ? "accepted" : "dropped";
-    $display("%0.0f ns  ARM refused until the sixth write after the ring reset (first-cycle write %s)",
-             $realtime, outcome);
     for (int k = 0; k < 6; k++)
       expect_read(4'(k), coefficients[SCENE_A_ZERO][k], "shadow register after rewrite");
     arm(1'b1);

@@ -26,3 +26,15 @@ sdc = ["constraints/monza_ddp_shift.sdc"]
 [power]
 workload = "test=workload"
 mode = "func"
+
+# Port drivers and loads, and scan port budgets of the shift mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]

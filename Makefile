@@ -1,0 +1,130 @@
+# ---------------------------------------------------------------------------
+# Makefile  Build targets for monza_ddp
+# ---------------------------------------------------------------------------
+
+NUM_CORES ?= 8
+BUILD_DIR ?= build/monza_ddp
+
+include flow/config.mk
+
+export NUM_CORES
+export BUILD_DIR
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export FLOW_SDC     = constraints/monza_ddp_flow.sdc
+
+# Layout pictures are drawn without a display.
+export QT_QPA_PLATFORM = offscreen
+
+OPENROAD = $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -exit -threads $(NUM_CORES)
+TIMED    = /usr/bin/time -f "$@: %e s elapsed, %M kB peak"
+
+# The stock flow runs synthesis only. Its clock period for ABC comes from
+# the functional SDC.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD_DIR)/orfs \
+	NUM_CORES=$(NUM_CORES)
+ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-fails clean FORCE
+.DELETE_ON_ERROR:
+all: place
+
+# ---------------------------------------------------------------------------
+# Input signatures
+# ---------------------------------------------------------------------------
+
+# A stage reruns when the content of its scripts, constraints or settings
+# changes, and not when a file is only touched. Each signature file is
+# rewritten only if the hash differs.
+SETTINGS    = $(DESIGN_NAME) $(PLATFORM) $(SRAM_MACRO) $(CORNERS) \
+              $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+STAGE_FILES = flow/config.mk flow/load.tcl
+SDC_FILES   = constraints/monza_ddp_func.sdc $(FLOW_SDC)
+
+$(BUILD_DIR)/signatures/%.sig: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) $(STAGE_FILES); echo '$(SETTINGS)'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD_DIR)/signatures/synth.sig:          $(VERILOG_FILES) rtl/files.f $(SDC_FILES)
+$(BUILD_DIR)/signatures/2_1_floorplan.sig:  flow/floorplan.tcl
+$(BUILD_DIR)/signatures/2_2_macros.sig:     flow/macros.tcl
+$(BUILD_DIR)/signatures/2_3_pins.sig:       flow/pins.tcl
+$(BUILD_DIR)/signatures/2_4_scan.sig:       flow/scan.tcl
+$(BUILD_DIR)/signatures/2_5_pdn.sig:        flow/pdn.tcl
+$(BUILD_DIR)/signatures/3_place.sig:        flow/place.tcl $(SDC_FILES)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(BUILD_DIR)/1_synth.odb
+
+$(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/signatures/synth.sig
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(ORFS) clean_synth
+	$(TIMED) $(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	$(TIMED) $(OPENROAD) flow/synth_report.tcl > $(BUILD_DIR)/logs/1_synth_report.log 2>&1
+	@cat $(BUILD_DIR)/reports/synth.txt
+
+# ---------------------------------------------------------------------------
+# Floorplan, macros, pins, scan replacement and power grid
+# ---------------------------------------------------------------------------
+
+floorplan: $(BUILD_DIR)/2_5_pdn.odb
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.odb        $(BUILD_DIR)/signatures/2_1_floorplan.sig
+$(BUILD_DIR)/2_2_macros.odb:    $(BUILD_DIR)/2_1_floorplan.odb  $(BUILD_DIR)/signatures/2_2_macros.sig
+$(BUILD_DIR)/2_3_pins.odb:      $(BUILD_DIR)/2_2_macros.odb     $(BUILD_DIR)/signatures/2_3_pins.sig
+$(BUILD_DIR)/2_4_scan.odb:      $(BUILD_DIR)/2_3_pins.odb       $(BUILD_DIR)/signatures/2_4_scan.sig
+$(BUILD_DIR)/2_5_pdn.odb:       $(BUILD_DIR)/2_4_scan.odb       $(BUILD_DIR)/signatures/2_5_pdn.sig
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+place: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/3_place.odb:       $(BUILD_DIR)/2_5_pdn.odb        $(BUILD_DIR)/signatures/3_place.sig
+
+# Each own stage runs the script named by the last word of its database
+# (2_2_macros.odb runs flow/macros.tcl) in one session.
+STAGE_LOG = $(BUILD_DIR)/logs/$(basename $(@F)).log
+define run_stage
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(TIMED) $(OPENROAD) flow/$(lastword $(subst _, ,$(basename $(@F)))).tcl > $(STAGE_LOG) 2>&1 \
+		|| { tail -30 $(STAGE_LOG); exit 1; }
+	@tail -1 $(STAGE_LOG)
+endef
+
+$(BUILD_DIR)/2_%.odb:
+	$(run_stage)
+
+$(BUILD_DIR)/3_%.odb:
+	$(run_stage)
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan target check
+# ---------------------------------------------------------------------------
+
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	CHECK_DATABASE=$< CHECK_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a copy of the settings with the wrong aspect ratio.
+check-floorplan-fails: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(BUILD_DIR)/check
+	{ echo '# Generated by make check-floorplan-fails from flow/config.mk, aspect set to 1.6'; \
+	  sed 's/^\(export FLOORPLAN_ASPECT *=\).*/\1 1.6/' flow/config.mk; } > $(BUILD_DIR)/check/config_wrong_aspect.mk
+	! CHECK_DATABASE=$< CHECK_SETTINGS=$(BUILD_DIR)/check/config_wrong_aspect.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# Clean
+# ---------------------------------------------------------------------------
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

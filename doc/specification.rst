@@ -53,14 +53,19 @@ through its wrapper.
 -----------------
 
 Data are two's complement. ``DATA_WIDTH`` (W) is the internal word width,
-18 as built and allowed from 17 to 20. A word has F = W - 17 fraction bits
-relative to the 16-bit sample, so the sample value s is held as s * 2^F, and
-the word has one integer guard bit above the 16-bit range. In the following,
-values are stated in units of one input sample LSB.
+16 as built and allowed from 16 to 20. A word has F = W - 17 fraction bits
+relative to the 16-bit sample and one integer guard bit above the 16-bit
+range. At W = 16, F is -1, so the LSB of a word is worth two sample LSBs. In
+the following, values are stated in units of one input sample LSB.
 
 RHE(v, k) denotes v / 2^k rounded to the nearest integer, with ties to the
 even integer. It is the only rounding operation in the block. Right shifts
 inside the CORDIC iterations are arithmetic (floor) shifts.
+
+A sample s enters the data path as the sample word s * 2^F for F >= 0 and
+RHE(s, 1) for F = -1. This is a scaling point like the halvings and the gain
+steps, so at W = 16 it is rounded in the same way (the samples 1, 3, -1 and
+-3 give the words 0, 2, 0 and -2).
 
 Phases are unsigned 24-bit fractions of a turn. All phase arithmetic is
 modulo 2^24, and coefficients are taken modulo 2^24 as well, so their sign
@@ -114,9 +119,9 @@ i     A(i)       i     A(i)       i     A(i)       i     A(i)
 -------------------------
 
 The steering phase of pulse n is phi_s(n) = S0 + S1 * n + S2 * n^2, restarted
-for every column. The input word is the sample s * 2^F (W bits). The CORDIC
-x and y registers are W + 1 bits wide, and the output after the gain step is
-W bits.
+for every column. The input word is the sample word of section 2.2 (W
+bits). The CORDIC x and y registers are W + 1 bits wide, and the output after
+the gain step is W bits.
 
 2.6 Azimuth FFT
 ---------------
@@ -151,8 +156,10 @@ q is k for k < 32 and k - 64 otherwise.
 The range phase of beam q in column m is
 phi_r = m * (R0 + R1 * q + R2 * q^2). The input word is the FFT output (W + 3
 bits), the CORDIC registers are W + 4 bits, and the output after the gain step
-is W + 3 bits. The beam output is then RHE(v, F) saturated to the 16-bit range
--32768 to 32767. Saturation happens at this point only.
+is W + 3 bits. This value v is scaled back to sample LSBs, which gives
+RHE(v, F) for F > 0, v itself for F = 0 and v * 2 for F = -1. The result is
+saturated to the 16-bit range -32768 to 32767. Saturation happens at this
+point only. At W = 16 an unsaturated beam part is therefore always even.
 
 2.8 Word widths and the no-wrap proof
 -------------------------------------
@@ -160,8 +167,8 @@ is W + 3 bits. The beam output is then RHE(v, F) saturated to the 16-bit range
 Every value is bounded by its magnitude. A 16-bit sample has a magnitude of
 at most 32768 * sqrt(2) = 46,341 (M below). The table below derives the bound
 at each point and the range of its register, both in sample LSBs. A register
-of b bits with F fraction bits holds +/-2^(b - 1 - F), which is 2^(b - 18) *
-65,536 at F = 1.
+of W + k bits holds +/-2^(W + k - 1 - F) = 2^(k + 16) sample LSBs, which does
+not depend on W, so the table holds at every allowed width.
 
 ==================================  ==========  =================  ===========
 Point                               Bits        Magnitude bound    Range
@@ -186,16 +193,19 @@ Rotations and the twiddle products keep the magnitude (a twiddle's magnitude
 is at most 1 + 2^-14). The bounds in the table are those of exact arithmetic.
 Each RHE adds at most half an LSB to a part and each floor shift of a CORDIC
 iteration at most one LSB, and every later stage pair of the FFT doubles an
-earlier error. A value can therefore exceed its bound by at most 0.05% of the
-bound at W = 17, and by less at wider words. The margin at every point is at
-least 29% of the range, far above this allowance, so no internal value can
-wrap for any 16-bit input. The worst cases are full-scale samples of both
-signs (I = Q = 32,767 and I = Q = -32,768) rotated by an eighth of a turn
-(S0 = 0x200000), and a column of 64 equal full-scale samples
-(I = Q = -32,768) that the corrector turns again by an eighth of a turn for
-every column step (R0 = 0x200000). The model tests hold every value at these
-cases below the range of its register and within its bound plus the
-allowance.
+earlier error. These errors are counted in word LSBs, so in sample LSBs they
+double with every bit less of W. A value can therefore exceed its bound by at
+most 0.1% of the bound at W = 16, 0.05% at W = 17, and less at wider words.
+The rounded sample word at W = 16 adds nothing to this, because each of its
+parts is at most 16,384 word LSBs (32,768 sample LSBs) in magnitude and so
+stays within M. The margin at every point is at least 29% of the range, far
+above this allowance, so no internal value can wrap for any 16-bit input.
+The worst cases are full-scale samples of both signs (I = Q = 32,767 and
+I = Q = -32,768) rotated by an eighth of a turn (S0 = 0x200000), and a column
+of 64 equal full-scale samples (I = Q = -32,768) that the corrector turns
+again by an eighth of a turn for every column step (R0 = 0x200000). The model
+tests hold every value at these cases below the range of its register and
+within its bound plus the allowance.
 
 2.9 Latency and throughput
 --------------------------
@@ -204,17 +214,17 @@ Each beam leaves L cycles after its column's read issue plus its position in
 the column. L is a fixed count, readable in the LATENCY register. The table
 below shows how it is made up.
 
-====================================================  ======
-Segment                                               Cycles
-====================================================  ======
-Read issue, bank capture register, merge register     3
-Steering rotator (quadrant, 8 stages, gain)           11
-Azimuth FFT (63 cycles of fill and the stage registers) 75
-Range corrector (quadrant, 8 stages, gain)            11
-Output rounding, saturation and register              2
-Total L                                               102
-Specification limit                                   113
-====================================================  ======
+=======================================================  ======
+Segment                                                  Cycles
+=======================================================  ======
+Read issue, bank capture register, merge register        3
+Steering rotator (quadrant, 8 stages, gain)              11
+Azimuth FFT (63 cycles of fill and the stage registers)  75
+Range corrector (quadrant, 8 stages, gain)               11
+Output rounding, saturation and register                 2
+Total L                                                  102
+Specification limit                                      113
+=======================================================  ======
 
 A burst's last beam leaves d + 8,191 + L cycles after its last input sample,
 where d is the wait from the last sample to the first read. FULL lasts one

@@ -88,4 +88,37 @@ foreach inst $banks {
 close $report
 puts [exec cat [report_file macros.txt]]
 
+# ---------------------------------------------------------------------------
+# Legality
+# ---------------------------------------------------------------------------
+
+# Every bank lies in the core, on the manufacturing grid, and clear of the
+# others with their halos.
+set core  [[ord::get_db_block] getCoreArea]
+set grid  [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set faults {}
+foreach inst $banks {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "[$inst getName] leaves the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+        lappend faults "[$inst getName] is off the manufacturing grid"
+    }
+    foreach other $banks {
+        if {$other eq $inst} {
+            continue
+        }
+        set near [$other getBBox]
+        if {[$box xMin] < [$near xMax] + 2 * $halo_dbu && [$near xMin] < [$box xMax] + 2 * $halo_dbu &&
+            [$box yMin] < [$near yMax] + 2 * $halo_dbu && [$near yMin] < [$box yMax] + 2 * $halo_dbu} {
+            lappend faults "[$inst getName] overlaps the halo of [$other getName]"
+        }
+    }
+}
+if {[llength $faults] > 0} {
+    error "illegal macro placement: [join $faults {; }]"
+}
+
 write_stage 2_2_macros.odb

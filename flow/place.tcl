@@ -10,6 +10,24 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Every endpoint must be constrained before the placer times the design.
+# The scan data and enable pins stay tied until the chains are stitched
+# after global placement, so they are the only endpoints let through.
+sta::with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints
+}
+set unconstrained {}
+foreach line [split $report "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Warning: There are *" $pin] || [regexp {/SC[DE]$} $pin]} {
+        continue
+    }
+    lappend unconstrained $pin
+}
+if {[llength $unconstrained] > 0} {
+    error "unconstrained endpoints: [lrange $unconstrained 0 19]"
+}
+
 # ---------------------------------------------------------------------------
 # Placement regions
 # ---------------------------------------------------------------------------

@@ -10,8 +10,8 @@ PULSES = 64
 SAMPLES = 128
 POINTS = 64
 SAMPLE_BITS = 16
-DEFAULT_WIDTH = 18
-MIN_WIDTH = 17
+DEFAULT_WIDTH = 16
+MIN_WIDTH = 16
 MAX_WIDTH = 20
 
 # Phase and CORDIC constants
@@ -64,7 +64,7 @@ class WidthMonitor:
     def __init__(self, width=DEFAULT_WIDTH):
         check_width(width)
         self.width = width
-        self.fraction = width - 17
+        self.fraction = fraction_bits(width)
         self.names = {key: name for key, name, _ in REGISTER_POINTS}
         self.bits = {}
         self.peak_part = {key: 0 for key in self.names}
@@ -84,15 +84,15 @@ class WidthMonitor:
 
     def range_lsb(self, key):
         """Register range in sample LSBs."""
-        return (1 << (self.bits[key] - 1)) / (1 << self.fraction)
+        return 2.0 ** (self.bits[key] - 1 - self.fraction)
 
     def part_lsb(self, key):
         """Largest part magnitude seen, in sample LSBs."""
-        return self.peak_part[key] / (1 << self.fraction)
+        return self.peak_part[key] * 2.0 ** -self.fraction
 
     def magnitude_lsb(self, key):
         """Largest complex magnitude seen, in sample LSBs."""
-        return self.peak_square[key] ** 0.5 / (1 << self.fraction)
+        return self.peak_square[key] ** 0.5 * 2.0 ** -self.fraction
 
 
 def check_register(monitor, key, bits, low, high, square):
@@ -114,6 +114,11 @@ def check_lists(monitor, key, bits, real, imag):
 def check_width(width):
     if not MIN_WIDTH <= width <= MAX_WIDTH:
         raise ValueError(f"DATA_WIDTH {width} outside {MIN_WIDTH} to {MAX_WIDTH}")
+
+
+def fraction_bits(width):
+    """F, the fraction bits of a word relative to the sample (-1 at W = 16)."""
+    return width - (SAMPLE_BITS + 1)
 
 
 def fits(value, bits):
@@ -154,6 +159,20 @@ def rev2(quarter):
 
 def signed_bin(beam_index):
     return beam_index if beam_index < POINTS // 2 else beam_index - POINTS
+
+
+def to_word(sample, fraction):
+    """Sample value in sample LSBs as a word with this many fraction bits."""
+    if fraction >= 0:
+        return sample << fraction
+    return rhe(sample, -fraction)
+
+
+def to_sample(value, fraction):
+    """Word with this many fraction bits in sample LSBs, before saturation."""
+    if fraction >= 0:
+        return rhe(value, fraction)
+    return value << -fraction
 
 
 def saturate16(value):
@@ -235,8 +254,8 @@ def steering_phase(pulse, coefficients):
 def sample_word(sample_i, sample_q, width):
     if not (fits(sample_i, SAMPLE_BITS) and fits(sample_q, SAMPLE_BITS)):
         raise ValueError(f"sample ({sample_i}, {sample_q}) is not 16-bit")
-    fraction = width - 17
-    return sample_i << fraction, sample_q << fraction
+    fraction = fraction_bits(width)
+    return to_word(sample_i, fraction), to_word(sample_q, fraction)
 
 
 def steer_rotate(x, y, pulse, coefficients, width, monitor=None):
@@ -340,9 +359,9 @@ def range_correct(x, y, column, beam_index, coefficients, width, monitor=None):
     x, y = cordic_rotate(x, y, range_phase(column, beam_index, coefficients),
                          width + 4, width + 3, monitor,
                          "range_cordic", "range_output")
-    fraction = width - 17
-    x = rhe(x, fraction)
-    y = rhe(y, fraction)
+    fraction = fraction_bits(width)
+    x = to_sample(x, fraction)
+    y = to_sample(y, fraction)
     beam_i = saturate16(x)
     beam_q = saturate16(y)
     if monitor is not None:

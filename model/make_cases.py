@@ -15,6 +15,7 @@ DEFAULT_OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 FULL_SCALE_MAX = 32767
 FULL_SCALE_MIN = -32768
 EIGHTH_TURN = 0x200000
+DEFAULT_WIDTH = ddp_model.DEFAULT_WIDTH
 
 
 def clip16(value):
@@ -171,9 +172,9 @@ def write_cases(output, width):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the burst test cases.")
-    parser.add_argument("--width", type=int, default=ddp_model.DEFAULT_WIDTH,
+    parser.add_argument("--width", type=int, default=DEFAULT_WIDTH,
                         choices=range(ddp_model.MIN_WIDTH, ddp_model.MAX_WIDTH + 1),
-                        help="DATA_WIDTH (default 18)")
+                        help=f"DATA_WIDTH (default {DEFAULT_WIDTH})")
     parser.add_argument("--output", type=Path, default=DEFAULT_OUTPUT,
                         help="case folder (default tests/cases)")
     arguments = parser.parse_args(argv)

@@ -37,7 +37,7 @@ WIDTH_TABLE = {
 }
 
 # Rounding allowance over the bounds (section 2.8)
-ROUNDING_ALLOWANCE = 0.0005
+ROUNDING_ALLOWANCE = {16: 0.001, 17: 0.0005, 18: 0.0005, 19: 0.0005, 20: 0.0005}
 
 
 def case(name):
@@ -78,6 +78,28 @@ def test_rhe_against_exact_rounding():
         assert ddp_model.rhe(value, 16) == round(Fraction(value, 1 << 16))
 
 
+@pytest.mark.parametrize("width", [16, 17, 18, 19, 20])
+def test_word_scaling(width):
+    scale = Fraction(2) ** (width - 17)
+    for sample in list(range(-40, 41)) + [32767, 32766, -32767, -32768]:
+        expected = (round(sample * scale), round((-1 - sample) * scale))
+        assert ddp_model.sample_word(sample, -1 - sample, width) == expected
+
+    # Phase 0 leaves the CORDIC result, so only the output scaling remains
+    for value in list(range(-300, 301)) + [-(1 << (width + 1)), (1 << (width + 1)) - 1]:
+        rotated = ddp_model.cordic_rotate(value, 0, 0, width + 4, width + 3)[0]
+        expected = max(-32768, min(32767, round(rotated / scale)))
+        beam = ddp_model.range_correct(value, 0, 0, 0, (0,) * 6, width)
+        assert beam[0] == expected
+
+
+def test_sample_word_at_16_rounds_half_to_even():
+    pairs = [(1, 0), (3, 2), (5, 2), (-1, 0), (-3, -2), (-5, -2), (2, 1), (-2, -1),
+             (32767, 16384), (32765, 16382), (-32767, -16384), (-32768, -16384)]
+    for sample, word in pairs:
+        assert ddp_model.sample_word(sample, 0, 16) == (word, 0)
+
+
 # ---------------------------------------------------------------------------
 # CORDIC
 # ---------------------------------------------------------------------------
@@ -105,9 +127,9 @@ def cordic_tolerance(magnitude):
     return floor_error + magnitude * (angle_error + gain_error)
 
 
+@pytest.mark.parametrize("width", [16, 18])
 @pytest.mark.parametrize("unit", ["steering", "range"])
-def test_cordic_against_complex_exp(unit):
-    width = 18
+def test_cordic_against_complex_exp(unit, width):
     fraction = width - 17
     if unit == "steering":
         register_bits, output_bits, peak = width + 1, width, 46341
@@ -119,7 +141,7 @@ def test_cordic_against_complex_exp(unit):
     phases = edge_phases + [int(p) for p in generator.integers(0, 1 << 24, 3000)]
 
     for phase in phases:
-        radius = peak * (1 << fraction) * math.sqrt(generator.uniform())
+        radius = peak * 2.0 ** fraction * math.sqrt(generator.uniform())
         angle = generator.uniform(0, 2 * math.pi)
         x = int(math.floor(radius * math.cos(angle)))
         y = int(math.floor(radius * math.sin(angle)))
@@ -129,8 +151,8 @@ def test_cordic_against_complex_exp(unit):
         assert error <= cordic_tolerance(abs(complex(x, y))), (phase, x, y, error)
 
 
-def test_cordic_register_of_plan_before_fix_wraps():
-    width = 18
+@pytest.mark.parametrize("width", [16, 18])
+def test_cordic_register_of_plan_before_fix_wraps(width):
     x, y = ddp_model.sample_word(32767, 32767, width)
     with pytest.raises(ddp_model.WrapError):
         ddp_model.cordic_rotate(x, y, 0x200000, width, width)
@@ -229,8 +251,8 @@ def test_output_order_is_bit_reversed():
         assert block[strongest][0] == column % 64
 
 
-def test_burst_against_float_reference():
-    width = 18
+@pytest.mark.parametrize("width", [16, 18])
+def test_burst_against_float_reference(width):
     fraction = width - 17
     samples, coefficients = case("scene_a")
     beams = ddp_model.process_burst(samples, coefficients, width)
@@ -243,11 +265,14 @@ def test_burst_against_float_reference():
                       / (1 << 24))
     spectrum = np.fft.fft(burst * steering[:, None], axis=0) / 8
 
-    # Steering errors add over 64 pulses and are divided by 8
-    peak_sample = np.abs(burst).max() * (1 << fraction)
-    peak_beam = np.abs(spectrum).max() * (1 << fraction)
-    tolerance = (8 * cordic_tolerance(peak_sample) + fft_tolerance(peak_sample)
-                 + cordic_tolerance(peak_beam)) / (1 << fraction) + 0.5
+    # Sample and steering errors add over 64 pulses and are divided by 8
+    scale = 2.0 ** fraction
+    peak_sample = np.abs(burst).max() * scale
+    peak_beam = np.abs(spectrum).max() * scale
+    sample_rounding = math.sqrt(2) / 2 if fraction < 0 else 0.0
+    tolerance = (8 * (sample_rounding + cordic_tolerance(peak_sample + sample_rounding))
+                 + fft_tolerance(peak_sample + sample_rounding)
+                 + cordic_tolerance(peak_beam)) / scale + 0.5
 
     worst = 0.0
     for index, (beam_index, beam_i, beam_q) in enumerate(beams):
@@ -285,12 +310,14 @@ def check_worst_case(monitor):
         assert monitor.peak_part[key] < 1 << (monitor.bits[key] - 1), label
         assert listed == (bound is not None), label
         if listed:
-            assert monitor.magnitude_lsb(key) <= bound * (1 + ROUNDING_ALLOWANCE), label
+            allowance = ROUNDING_ALLOWANCE[monitor.width]
+            assert monitor.magnitude_lsb(key) <= bound * (1 + allowance), label
 
 
+@pytest.mark.parametrize("width", [16, 18])
 @pytest.mark.parametrize("name", WORST_CASES)
-def test_worst_case_holds_width_table(name, capsys):
-    beams, monitor = run_case(name, 18)
+def test_worst_case_holds_width_table(name, width, capsys):
+    beams, monitor = run_case(name, width)
     with capsys.disabled():
         print("\n" + maxima_table(name, monitor))
     check_worst_case(monitor)
@@ -306,8 +333,12 @@ def test_worst_cases_at_other_widths(width):
         check_worst_case(monitor)
 
 
-def test_saturate_case_saturates():
-    beams, monitor = run_case("saturate", 18)
+@pytest.mark.parametrize("width", [16, 18])
+def test_saturate_case_saturates(width, capsys):
+    beams, monitor = run_case("saturate", width)
+    with capsys.disabled():
+        print(f"\nsaturate at DATA_WIDTH {width}: {monitor.saturated_high} parts high, "
+              f"{monitor.saturated_low} low of {2 * monitor.outputs}")
     assert monitor.saturated_high > 0
     assert monitor.saturated_low > 0
     parts_i = [beam[1] for beam in beams]
@@ -384,7 +415,11 @@ def transcribed_burst(samples, coefficients, width):
     data = np.asarray(samples, dtype=np.int64)
     pulses = np.arange(64, dtype=np.int64).reshape(64, 1)
     steering = (s0 + s1 * pulses + s2 * pulses * pulses) % (1 << 24) + np.zeros((1, 128), np.int64)
-    real, imag = cordic_array(data[:, :, 0] << fraction, data[:, :, 1] << fraction, steering)
+    if fraction >= 0:
+        words = data << fraction
+    else:
+        words = rhe_array(data, -fraction)
+    real, imag = cordic_array(words[:, :, 0], words[:, :, 1], steering)
 
     real, imag = fft_array(real, imag)
 
@@ -393,8 +428,12 @@ def transcribed_burst(samples, coefficients, width):
     column = np.arange(128, dtype=np.int64).reshape(1, 128)
     phase = (column * (r0 + r1 * q + r2 * q * q)) % (1 << 24)
     real, imag = cordic_array(real, imag, phase)
-    real = np.clip(rhe_array(real, fraction), -32768, 32767)
-    imag = np.clip(rhe_array(imag, fraction), -32768, 32767)
+    if fraction >= 0:
+        real, imag = rhe_array(real, fraction), rhe_array(imag, fraction)
+    else:
+        real, imag = real << -fraction, imag << -fraction
+    real = np.clip(real, -32768, 32767)
+    imag = np.clip(imag, -32768, 32767)
     index = np.broadcast_to(beam.reshape(64, 1), (64, 128))
     return index.T.reshape(-1), real.T.reshape(-1), imag.T.reshape(-1)
 
@@ -422,7 +461,7 @@ def test_committed_cases_match_transcription():
         assert np.array_equal(beam_q, out_q), name
 
 
-@pytest.mark.parametrize("width", [17, 18, 19, 20])
+@pytest.mark.parametrize("width", [16, 17, 18, 19, 20])
 def test_model_matches_transcription(width):
     samples, coefficients = case("random_full")
     beams = np.array(ddp_model.process_burst(samples, coefficients, width))
@@ -456,7 +495,8 @@ def test_case_files_have_their_format():
 
 
 def test_committed_cases_match_generation(tmp_path):
-    make_cases.main(["--width", str(committed_width()), "--output", str(tmp_path)])
+    assert committed_width() == make_cases.DEFAULT_WIDTH
+    make_cases.main(["--output", str(tmp_path)])
     fresh = sorted(path.name for path in tmp_path.glob("*.hex"))
     committed = sorted(path.name for path in CASES_FOLDER.glob("*.hex"))
     assert fresh == committed

@@ -2,7 +2,7 @@
 // ddp_azimuth_fft.sv  64-point radix-2 squared SDF FFT
 // ---------------------------------------------------------------------------
 module ddp_azimuth_fft #(
-  parameter int DATA_WIDTH = 18
+  parameter int DATA_WIDTH = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -39,6 +39,9 @@ module ddp_azimuth_fft #(
   end
 
   // The position runs on after the last column so that the pipeline drains.
+  // A column must start exactly 64 cycles after the previous one, or after
+  // the last column has drained, because the delay lines run in step with
+  // the position.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
@@ -50,10 +53,6 @@ module ddp_azimuth_fft #(
   // Every stage sees the column stream a fixed number of cycles after the
   // input register, so its controls are decoded from the next position less
   // that offset (modulo 64).
-  function automatic logic [5:0] stage_position(input logic [5:0] offset);
-    return next_position - offset;
-  endfunction
-
   logic [5:0] pair1_butterfly1_position;
   logic [5:0] pair1_butterfly2_position;
   logic [5:0] pair1_twiddle_position;
@@ -63,14 +62,14 @@ module ddp_azimuth_fft #(
   logic [5:0] pair3_butterfly1_position;
   logic [5:0] pair3_butterfly2_position;
 
-  assign pair1_butterfly1_position = stage_position(6'd0);
-  assign pair1_butterfly2_position = stage_position(6'd33);
-  assign pair1_twiddle_position = stage_position(6'd50);
-  assign pair2_butterfly1_position = stage_position(6'd52);
-  assign pair2_butterfly2_position = stage_position(6'd61);
-  assign pair2_twiddle_position = stage_position(6'(66));
-  assign pair3_butterfly1_position = stage_position(6'(68));
-  assign pair3_butterfly2_position = stage_position(6'(71));
+  assign pair1_butterfly1_position = next_position;
+  assign pair1_butterfly2_position = next_position - 6'd33;
+  assign pair1_twiddle_position = next_position - 6'd50;
+  assign pair2_butterfly1_position = next_position - 6'd52;
+  assign pair2_butterfly2_position = next_position - 6'd61;
+  assign pair2_twiddle_position = next_position - 6'(66);
+  assign pair3_butterfly1_position = next_position - 6'(68);
+  assign pair3_butterfly2_position = next_position - 6'(71);
 
   // ---------------------------------------------------------------------------
   // Stage pair 1, span 64
@@ -227,7 +226,9 @@ module ddp_azimuth_fft #(
 
   // The valid bit is delayed through one flop per cycle of latency, so the
   // output valid is exactly the input valid 75 cycles earlier. Starts and
-  // indices follow from the position, because columns are contiguous.
+  // indices follow from the position, because columns are contiguous. The
+  // early start leads out_start by four cycles, which the range corrector
+  // needs to have the phase of a column's first beam ready.
   logic [LATENCY-1:0] valid_delay;
   logic [LEAD-1:0]    start_delay;
   logic [5:0]         output_position;

@@ -10,13 +10,14 @@ module ddp_cordic_gain #(
   output logic [OUT_WIDTH-1:0] out_value
 );
 
-  // 39797 = 2^15 + 2^13 - 2^10 - 2^8 + 2^7 - 2^4 + 2^2 + 2^0. Only bits from
-  // 16 upwards are kept, and the discarded top bits cannot be reached.
+  // Only bits 16 and up of the product are kept. The bits above OUT_WIDTH
+  // are dropped, because the result is known to fit.
   localparam int SUM_WIDTH = OUT_WIDTH + 16;
 
   // The product is a tie exactly when x mod 2^16 is 0x8000, and its integer
   // part is then odd exactly when x[16] is set. Half-even rounding therefore
-  // adds 0x7FFF plus one bit known before the sum.
+  // adds 0x7FFF plus one bit that is known before the sum. The constant also
+  // holds the +2^s that completes each negative term ~x << s.
   localparam int                   BIAS_VALUE = 32'h7FFF + 1024 + 256 + 16;
   localparam logic [SUM_WIDTH-1:0] BIAS       = SUM_WIDTH'(BIAS_VALUE);
 
@@ -39,6 +40,10 @@ module ddp_cordic_gain #(
     return total[OUT_WIDTH:1];
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Partial products
+  // ---------------------------------------------------------------------------
+
   logic [SUM_WIDTH-1:0] value;
   logic [SUM_WIDTH-1:0] inverted;
   logic                 round_up;
@@ -51,7 +56,7 @@ module ddp_cordic_gain #(
   assign inverted = ~value;
   assign round_up = (in_value[15:0] != 16'h8000) | in_value[16];
 
-  // partial products
+  // 39797 = 2^15 + 2^13 - 2^10 - 2^8 + 2^7 - 2^4 + 2^2 + 2^0
   assign rows[0] = value << 15;
   assign rows[1] = value << 13;
   assign rows[2] = inverted << 10;
@@ -73,7 +78,6 @@ module ddp_cordic_gain #(
 
   assign carry_into_high = carry_out(partial_sum[15:0], partial_carry[15:0]);
 
-  // partial product register
   logic [OUT_WIDTH-1:0] high_sum;
   logic [OUT_WIDTH-1:0] high_carry;
   logic                 low_carry;
@@ -84,7 +88,10 @@ module ddp_cordic_gain #(
     low_carry <= carry_into_high;
   end
 
-  // final sum
+  // ---------------------------------------------------------------------------
+  // Final sum
+  // ---------------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
     out_value <= add_with_carry(high_sum, high_carry, low_carry);
   end

@@ -14,14 +14,14 @@ module ddp_cordic_stage #(
   output logic [WIDTH-1:0]      out_y
 );
 
-  // The angle arrives one cycle ahead of its data word, so both directions
-  // are settled in registers before the data adders need them. The residual
-  // angle before iteration i fits in 24 - i bits.
+  // The angle enters one cycle ahead of its data word, so both directions
+  // sit in registers before the data adders need them. The residual angle
+  // before iteration i fits in 24 - i bits.
 
   localparam int FIRST  = ITERATION;
   localparam int SECOND = ITERATION + 1;
 
-  function automatic logic [23:0] arctangent(int iteration);
+  function automatic logic [23:0] arctangent(input int iteration);
     case (iteration)
       0:       return 24'd2097152;
       1:       return 24'd1238021;
@@ -42,18 +42,38 @@ module ddp_cordic_stage #(
     endcase
   endfunction
 
-  // Carry out of the low SECOND bits of a + b + carry
+  localparam logic [22-ITERATION:0] FIRST_STEP  = (23 - ITERATION)'(arctangent(FIRST));
+  localparam logic [21-ITERATION:0] SECOND_STEP = (22 - ITERATION)'(arctangent(SECOND));
+
+  function automatic logic [WIDTH-1:0] shifted(input logic [WIDTH-1:0] value, input int shift);
+    return WIDTH'(signed'(value) >>> shift);
+  endfunction
+
+  function automatic logic [WIDTH-1:0] mask(input logic bit_value);
+    return {WIDTH{bit_value}};
+  endfunction
+
+  // carry out of the low SECOND bits of a + b + carry
   function automatic logic low_carry(
     input logic [WIDTH-1:0] a,
     input logic [WIDTH-1:0] b,
     input logic             carry
   );
-    logic [SECOND:0] total;
-    total = {1'b0, a[SECOND-1:0]} + {1'b0, b[SECOND-1:0]} + {{SECOND{1'b0}}, carry};
-    return total[SECOND];
+    logic [SECOND+1:0] total;
+    total = {1'b0, a[SECOND-1:0], carry} + {1'b0, b[SECOND-1:0], carry};
+    return total[SECOND+1];
   endfunction
 
-  // a + b + carry
+  // majority row of a full-adder level, with carry_in in bit 0
+  function automatic logic [WIDTH-1:0] carry_row(
+    input logic [WIDTH-1:0] a,
+    input logic [WIDTH-1:0] b,
+    input logic [WIDTH-1:0] c,
+    input logic             carry_in
+  );
+    return {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]), carry_in};
+  endfunction
+
   function automatic logic [WIDTH-1:0] add_with_carry(
     input logic [WIDTH-1:0] a,
     input logic [WIDTH-1:0] b,
@@ -64,10 +84,10 @@ module ddp_cordic_stage #(
     return total[WIDTH:1];
   endfunction
 
-  localparam logic [22-ITERATION:0] FIRST_STEP  = (23 - ITERATION)'(arctangent(FIRST));
-  localparam logic [21-ITERATION:0] SECOND_STEP = (22 - ITERATION)'(arctangent(SECOND));
+  // ---------------------------------------------------------------------------
+  // Angle path
+  // ---------------------------------------------------------------------------
 
-  // angle path
   logic                  first_negative;
   logic                  second_negative;
   logic [22-ITERATION:0] middle_angle;
@@ -88,30 +108,16 @@ module ddp_cordic_stage #(
     out_angle <= next_angle;
   end
 
-  // data path
+  // ---------------------------------------------------------------------------
+  // Data path
+  // ---------------------------------------------------------------------------
 
-  // With k = i + 1 and n0, n1 the two directions (set for negative):
-  //   x' = x + ((y >>> i) ^ ~n0) + ~n0,   y' = y + ((x >>> i) ^ n0) + n0
+  // Both iterations end in one carry-propagate adder. With k = i + 1 and the
+  // directions n0, n1 set for negative, the first iteration is
+  //   x' = x + ((y >>> i) ^ ~n0) + ~n0,   y' = y + ((x >>> i) ^ n0) + n0,
   // and y' >>> k = (y >>> k) + (((x >>> i) ^ n0) >>> k) + c, where c is the
-  // carry out of the low k bits of that sum. The second iteration is then
-  // four rows and three bits, so the stage has one carry-propagate adder.
-  function automatic logic [WIDTH-1:0] shifted(input logic [WIDTH-1:0] value, input int shift);
-    return WIDTH'(signed'(value) >>> shift);
-  endfunction
-
-  function automatic logic [WIDTH-1:0] mask(input logic bit_value);
-    return {WIDTH{bit_value}};
-  endfunction
-
-  // majority of a full-adder level, shifted up, with a bit in position 0
-  function automatic logic [WIDTH-1:0] carry_row(
-    input logic [WIDTH-1:0] a,
-    input logic [WIDTH-1:0] b,
-    input logic [WIDTH-1:0] c,
-    input logic             carry_in
-  );
-    return {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]), carry_in};
-  endfunction
+  // carry out of the low k bits of y'. The second iteration of each lane is
+  // then four rows, two +1 terms and the carry c (likewise for x' >>> k).
 
   logic [WIDTH-1:0] x_rows [4];
   logic [WIDTH-1:0] y_rows [4];
@@ -142,8 +148,7 @@ module ddp_cordic_stage #(
   assign y_rows[3] = shifted(in_y, FIRST + SECOND) ^ mask(~y_negative[0] ^ y_negative[1]);
   assign y_low_carry = low_carry(in_x, shifted(in_y, FIRST) ^ mask(~y_negative[0]), ~y_negative[0]);
 
-  // Two full-adder levels. Bit 0 of each carry row is free and takes one
-  // of the +1 terms.
+  // two full-adder levels
   assign x_partial_sum = x_rows[0] ^ x_rows[1] ^ x_rows[2];
   assign x_partial_carry = carry_row(x_rows[0], x_rows[1], x_rows[2], ~x_negative[0]);
   assign x_sum = x_partial_sum ^ x_partial_carry ^ x_rows[3];
@@ -154,6 +159,7 @@ module ddp_cordic_stage #(
   assign y_sum = y_partial_sum ^ y_partial_carry ^ y_rows[3];
   assign y_carry = carry_row(y_partial_sum, y_partial_carry, y_rows[3], y_negative[1]);
 
+  // final sum
   assign next_x = add_with_carry(x_sum, x_carry, x_low_carry ^ ~x_negative[1]);
   assign next_y = add_with_carry(y_sum, y_carry, y_low_carry ^ y_negative[1]);
 

@@ -86,7 +86,8 @@ module ddp_fft_twiddle #(
     return digits;
   endfunction
 
-  // c = cos in bits 23:0, d = -sin in bits 47:24
+  // Booth digits of c = cos in bits 23:0 and of d = -sin = cos(. + pi/2) in
+  // bits 47:24
   logic [47:0] table_words [64];
 
   for (genvar position = 0; position < 64; position++) begin : rom
@@ -106,9 +107,9 @@ module ddp_fft_twiddle #(
   // Partial products
   // ---------------------------------------------------------------------------
 
-  // digit times (h + e) = Booth row of h plus a bit at 2k or 2k + 1. A
-  // negative digit takes ~h and adds (1 - e) in that bit, which also stands
-  // for the usual +1 of the negation.
+  // Digit k times (h + e) is the Booth row of h plus one bit at 2k (digit 1)
+  // or 2k + 1 (digit 2). A negative digit takes ~h and puts 1 - e in that
+  // bit, which also supplies the +1 of the negation.
   function automatic logic [PRODUCT_WIDTH-1:0] booth_row(
     input logic [HALF_WIDTH-1:0] half,
     input logic [2:0]            digit

@@ -2,7 +2,7 @@
 // ddp_range_corrector.sv  Slant-range phase, CORDIC rotation, beam output
 // ---------------------------------------------------------------------------
 module ddp_range_corrector #(
-  parameter int DATA_WIDTH = 18
+  parameter int DATA_WIDTH = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -28,10 +28,11 @@ module ddp_range_corrector #(
   localparam int STAGES       = 8;
   localparam int LATENCY      = 13;
 
-  // The phase of a beam is needed when its data enters, so it is computed
-  // from a position that runs four cycles ahead of the data, started by the
-  // early start of the FFT. Column numbers and beam indices come from the
-  // same count, which leaves in_start and in_index for probing only.
+  // The phase of a beam must be ready when its data enters, so it is built
+  // from a position count that the early start of the FFT restarts four
+  // cycles ahead of the column. ahead_position is the position of the beam
+  // that enters three cycles later. Column numbers and beam indices come
+  // from the same count, so in_start and in_index are not used.
 
   function automatic logic [5:0] reverse(input logic [5:0] value);
     return {value[0], value[1], value[2], value[3], value[4], value[5]};
@@ -197,6 +198,7 @@ module ddp_range_corrector #(
     logic [CORDIC_WIDTH-1:0] next_x;
     logic [CORDIC_WIDTH-1:0] next_y;
 
+    // stage 0 takes its angle in the quadrant cycle
     if (stage == 0) begin : head
       assign angle = {2'b00, beam_phase[21:0]};
       assign x = rotated_x;
@@ -254,8 +256,13 @@ module ddp_range_corrector #(
   localparam logic [INPUT_WIDTH-1:0] HALF_MASK   = ODD_MASK >> 1;
   localparam logic [INPUT_WIDTH-1:0] STICKY_MASK = (FRACTION > 1) ? HALF_MASK - 1'b1 : '0;
 
+  // At DATA_WIDTH 16 the word's LSB is two sample LSBs, so the beam is the
+  // word doubled and needs no rounding.
   function automatic logic [19:0] round_fraction(input logic [INPUT_WIDTH-1:0] value);
     logic round;
+    if (FRACTION < 0) begin
+      return 20'(signed'(value)) << 1;
+    end
     round = (|(value & HALF_MASK)) & ((|(value & STICKY_MASK)) | (|(value & ODD_MASK)));
     return 20'(signed'(value) >>> FRACTION) + 20'(round);
   endfunction

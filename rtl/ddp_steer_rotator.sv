@@ -2,7 +2,7 @@
 // ddp_steer_rotator.sv  Beam-steering phase and CORDIC rotation
 // ---------------------------------------------------------------------------
 module ddp_steer_rotator #(
-  parameter int DATA_WIDTH = 18
+  parameter int DATA_WIDTH = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -29,8 +29,9 @@ module ddp_steer_rotator #(
   // ---------------------------------------------------------------------------
 
   // phi(n) = S0 + S1 n + S2 n^2 by second differences. The registers hold
-  // phi(n + 1) and its step to phi(n + 2), so the current sample never waits
-  // on an adder, and the restart values come straight from the coefficients.
+  // phi(n + 1) and the step to phi(n + 2), so a sample never waits on an
+  // adder. The restart values are summed from the coefficients in the same
+  // cycle, because this clock may have been stopped since they changed.
   logic [23:0] next_phase;
   logic [23:0] next_step;
   logic [23:0] double_s2;
@@ -63,10 +64,24 @@ module ddp_steer_rotator #(
   logic [CORDIC_WIDTH-1:0] rotated_x;
   logic [CORDIC_WIDTH-1:0] rotated_y;
 
-  assign sample_x = CORDIC_WIDTH'(signed'(in_i)) << FRACTION;
-  assign sample_y = CORDIC_WIDTH'(signed'(in_q)) << FRACTION;
-  assign negated_x = CORDIC_WIDTH'(-signed'(17'(signed'(in_i)))) << FRACTION;
-  assign negated_y = CORDIC_WIDTH'(-signed'(17'(signed'(in_q)))) << FRACTION;
+  // A 16-bit word holds the sample halved with round half to even, so the
+  // sample itself is a scaling point at DATA_WIDTH 16.
+  if (FRACTION >= 0) begin : widen
+    assign sample_x = CORDIC_WIDTH'(signed'(in_i)) << FRACTION;
+    assign sample_y = CORDIC_WIDTH'(signed'(in_q)) << FRACTION;
+    assign negated_x = CORDIC_WIDTH'(-17'(signed'(in_i))) << FRACTION;
+    assign negated_y = CORDIC_WIDTH'(-17'(signed'(in_q))) << FRACTION;
+  end else begin : halve
+    logic [CORDIC_WIDTH-1:0] halved_i;
+    logic [CORDIC_WIDTH-1:0] halved_q;
+
+    assign halved_i = CORDIC_WIDTH'(signed'(in_i[15:1])) + CORDIC_WIDTH'(in_i[1] & in_i[0]);
+    assign halved_q = CORDIC_WIDTH'(signed'(in_q[15:1])) + CORDIC_WIDTH'(in_q[1] & in_q[0]);
+    assign sample_x = halved_i;
+    assign sample_y = halved_q;
+    assign negated_x = -halved_i;
+    assign negated_y = -halved_q;
+  end
 
   always_comb begin
     case (sample_phase[23:22])
@@ -99,13 +114,14 @@ module ddp_steer_rotator #(
   // ---------------------------------------------------------------------------
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : cordic
-    logic [23-2*stage:0]   angle;
-    logic [21-2*stage:0]   next_angle;
+    logic [23-2*stage:0]     angle;
+    logic [21-2*stage:0]     next_angle;
     logic [CORDIC_WIDTH-1:0] x;
     logic [CORDIC_WIDTH-1:0] y;
     logic [CORDIC_WIDTH-1:0] next_x;
     logic [CORDIC_WIDTH-1:0] next_y;
 
+    // stage 0 takes its angle in the quadrant cycle
     if (stage == 0) begin : head
       assign angle = {2'b00, sample_phase[21:0]};
       assign x = rotated_x;

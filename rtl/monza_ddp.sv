@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module monza_ddp #(
-  parameter int         DATA_WIDTH = 18,
+  parameter int         DATA_WIDTH = 16,
   parameter logic [7:0] RING_BASE  = 8'h40
 ) (
   // Clocks, resets and test

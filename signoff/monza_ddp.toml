@@ -38,3 +38,48 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers after the floorplan and the chains are stitched after global placement"
+
+# Crossings between clk and ring_clk, and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset pins bypass the synchronizers and reach the flops directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request"]
+reason = "commit request into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.commit_acknowledge"]
+reason = "commit acknowledge into the ring's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.burst_gray", "u_sequencer.commit_gray", "u_sequencer.framing_gray"]
+reason = "Gray-coded counts, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.busy"]
+reason = "busy level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_shadow*.value"]
+reason = "shadow coefficients, copied by the core only while the synchronized request holds them steady"

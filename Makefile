@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES)
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fails model-test function early ci picture clean FORCE
+.PHONY: all synth floorplan place stitch cts route gds check-stitch check-final check-floorplan check-floorplan-fails model-test function early ci picture flow-guards-fail clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -54,6 +54,10 @@ $(BUILD_DIR)/signatures/2_3_pins.sig:       flow/pins.tcl
 $(BUILD_DIR)/signatures/2_4_scan.sig:       flow/scan.tcl
 $(BUILD_DIR)/signatures/2_5_pdn.sig:        flow/pdn.tcl
 $(BUILD_DIR)/signatures/3_place.sig:        flow/place.tcl $(SDC_FILES)
+$(BUILD_DIR)/signatures/3_2_stitch.sig:     flow/stitch.tcl flow/stage_report.tcl
+$(BUILD_DIR)/signatures/4_cts.sig:          flow/cts.tcl flow/stage_report.tcl $(SDC_FILES)
+$(BUILD_DIR)/signatures/5_route.sig:        flow/route.tcl flow/stage_report.tcl $(SDC_FILES)
+$(BUILD_DIR)/signatures/6_gds.sig:          $(FLOW_HOME)/util/def2stream.py
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -107,6 +111,63 @@ $(BUILD_DIR)/3_%.odb:
 	$(run_stage)
 
 # ---------------------------------------------------------------------------
+# Scan stitching, clock tree, routing and GDS
+# ---------------------------------------------------------------------------
+
+stitch: $(BUILD_DIR)/3_2_stitch.odb
+cts:    $(BUILD_DIR)/4_cts.odb
+route:  $(BUILD_DIR)/6_final.odb
+gds:    $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/3_2_stitch.odb:    $(BUILD_DIR)/3_place.odb        $(BUILD_DIR)/signatures/3_2_stitch.sig
+$(BUILD_DIR)/4_cts.odb:         $(BUILD_DIR)/3_2_stitch.odb     $(BUILD_DIR)/signatures/4_cts.sig
+
+$(BUILD_DIR)/4_%.odb:
+	$(run_stage)
+
+# The routing stage writes the final database, DEF and netlist.
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/signatures/5_route.sig
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(TIMED) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1 \
+		|| { tail -30 $(BUILD_DIR)/logs/5_route.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/logs/5_route.log
+
+# KLayout finds the LEFs of its technology file relative to the DEF, so the
+# technology file is generated into the DEF's own folder.
+GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+KLAYOUT_TECH = $(BUILD_DIR)/klayout.lyt
+
+$(KLAYOUT_TECH): $(BUILD_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+		--reference-dir $(BUILD_DIR) \
+		--map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM's bit-cell kit holds cells with no layout of their own.
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(KLAYOUT_TECH) $(BUILD_DIR)/signatures/6_gds.sig
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIMED) klayout -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=$(BUILD_DIR)/6_final.def \
+		-rd in_files="$(GDS_INPUTS)" \
+		-rd seal_file="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(KLAYOUT_TECH) \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 \
+		|| { tail -30 $(BUILD_DIR)/logs/6_gds.log; exit 1; }
+	@grep -E "ERROR|All LEF cells|orphan" $(BUILD_DIR)/logs/6_gds.log
+
+# The floorplan check on the stitched and the final databases
+check-stitch: $(BUILD_DIR)/3_2_stitch.odb
+	CHECK_DATABASE=$< CHECK_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+check-final: $(BUILD_DIR)/6_final.odb
+	CHECK_DATABASE=$< CHECK_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------------------
 # Floorplan and scan target check
 # ---------------------------------------------------------------------------
 
@@ -148,7 +209,31 @@ function:
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early -j $(NUM_CORES)
 
-ci: model-test function check-floorplan check-floorplan-fails early
+ci: model-test function check-floorplan check-floorplan-fails flow-guards-fail early
+
+# ---------------------------------------------------------------------------
+# Flow guards on bad inputs
+# ---------------------------------------------------------------------------
+
+# The macro stage must stop on banks placed without their keep-out gap, and
+# the placement stage on constraints that leave the beam outputs untimed.
+# Both run on copies in build/guards, so the real databases stay untouched.
+GUARDS = build/guards
+
+flow-guards-fail: $(BUILD_DIR)/2_5_pdn.odb
+	@rm -rf $(GUARDS) && mkdir -p $(GUARDS)/reports $(GUARDS)/logs
+	cp $(BUILD_DIR)/2_1_floorplan.odb $(BUILD_DIR)/2_5_pdn.odb $(GUARDS)/
+	{ echo '# Generated by make flow-guards-fail from flow/macros.tcl, banks abutted'; \
+	  sed -e 's/^set gap .*/set gap 0.0/' -e 's,^source .*load.tcl.*,source flow/load.tcl,' flow/macros.tcl; \
+	} > $(GUARDS)/macros_abutted.tcl
+	! BUILD_DIR=$(GUARDS) $(OPENROAD) $(GUARDS)/macros_abutted.tcl > $(GUARDS)/logs/macros.log 2>&1
+	grep -q 'illegal macro placement' $(GUARDS)/logs/macros.log
+	{ echo '# Generated by make flow-guards-fail from the flow constraints, beam budgets removed'; \
+	  echo 'set ::flow_scan_free 1'; \
+	  grep -v 'beam_outputs$$' constraints/monza_ddp_func.sdc; } > $(GUARDS)/beam_untimed.sdc
+	! BUILD_DIR=$(GUARDS) FLOW_SDC=$(GUARDS)/beam_untimed.sdc $(OPENROAD) flow/place.tcl > $(GUARDS)/logs/place.log 2>&1
+	grep -q 'unconstrained endpoints: .*beam_' $(GUARDS)/logs/place.log
+	@echo "Flow guards stopped both bad inputs"
 
 # ---------------------------------------------------------------------------
 # Clean

@@ -71,7 +71,7 @@ checkout is temporary.
 
 | Command | Result |
 |---|---|
-| `make ci` | The landing checks: model tests, bench, coverage and mutants, the flow through placement, the floorplan check (and its failure on a bad input), and `signoff run --early` |
+| `make ci` | The landing checks: model tests, bench, coverage and mutants, the flow through placement, the floorplan check (and its failure on a bad input), the flow guards on bad inputs, and `signoff run --early` |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving a database under build/monza_ddp |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make picture` | runs/monza_ddp_place.png from the placed database |

@@ -250,23 +250,42 @@ result [expr {[dict keys $supply_pins] eq $top_layer}] "supply pins" $supply_pin
 # ---------------------------------------------------------------------------
 
 # A chain runs from scan_in[k] through scan inputs (SCD) and any buffers or
-# lockup latches to scan_out[k]. Unread scan inputs mean the chains are
-# not stitched yet.
-proc next_stage {net} {
+# lockup latches to scan_out[k]. A flop's output also feeds its functional
+# loads, some through buffers, so the chain's own step is found first and
+# buffers are searched only when the net has none. Unread scan inputs mean
+# the chains are not stitched yet.
+proc next_stage {net depth} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+            return [list flop [[[$iterm getInst] findITerm Q] getNet]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [string match sg13g2_dll* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            return [list latch [[[$iterm getInst] findITerm Q] getNet]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list port $net]
+        }
+    }
+    if {$depth >= 16} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
             continue
         }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            return [list flop [[$inst findITerm Q] getNet]]
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {$output eq "NULL"} {
+            continue
         }
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-            return [list buffer [[$inst findITerm X] getNet]]
-        }
-        if {[string match sg13g2_dll* $master] && [[$iterm getMTerm] getName] eq "D"} {
-            return [list latch [[$inst findITerm Q] getNet]]
+        set step [next_stage $output [expr {$depth + 1}]]
+        if {$step ne {}} {
+            return $step
         }
     }
     return {}
@@ -285,21 +304,28 @@ foreach bterm [$block getBTerms] {
     }
     incr stitched
     set length 0
-    while {1} {
-        set step [next_stage $net]
+    set latches 0
+    set ended 0
+    while {$length <= 100000} {
+        set step [next_stage $net 0]
         if {$step eq {}} {
             break
         }
         lassign $step kind net
+        if {$kind eq "port"} {
+            set ended 1
+            break
+        }
         if {$kind eq "flop"} {
             incr length
+        } else {
+            incr latches
         }
-        if {$net eq "NULL" || $length > 100000} {
+        if {$net eq "NULL"} {
             break
         }
     }
-    set end [expr {$net eq "NULL" ? "" : [$net getBTerms]}]
-    if {[llength $end] == 1 && [string match scan_out* [[lindex $end 0] getName]]} {
+    if {$ended && [string map {in out} [$bterm getName]] in [lmap end [$net getBTerms] {$end getName}]} {
         incr chains
         lappend lengths $length
     }

@@ -37,6 +37,34 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
 } else {
     # Functional mode holds scan and the reset bypass off.
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+    # With scan_en held low every scan flop loads D, so a path that ends on a
+    # scan data input is not functional. The scan shift check proves the
+    # premise on each stitched netlist: it traces every scan flop's SCE to
+    # the scan_en port through buffers alone. The inputs behind the lockup
+    # latches are left to the bound below.
+    set lockup_outputs [get_pins -quiet scan_lockup*/Q]
+    set lockup_loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $lockup_outputs] -filter "direction == input"] {
+        lappend lockup_loads [get_full_name $pin]
+    }
+    set scan_data {}
+    foreach pin [get_pins -quiet */SCD] {
+        if {[get_full_name $pin] ni $lockup_loads} {
+            lappend scan_data $pin
+        }
+    }
+    if {[llength $scan_data] > 0} {
+        set_false_path -to $scan_data
+    }
+
+    # The lockup latches carry chain 3 between clk and ring_clk, so they are
+    # a crossing, bounded like the others and without a hold check.
+    if {[llength $lockup_outputs] > 0} {
+        set_max_delay $clk_period -ignore_clock_latency -through $lockup_outputs
+        # The two clocks have no phase relation in functional use.
+        set_false_path -hold -through $lockup_outputs
+    }
 }
 
 # ---------------------------------------------------------------------------

@@ -90,7 +90,8 @@ their plusargs (``+test=NAME``) and are described in the testbench.
      - Minor
      - SRAM clock pins hang on their bank's branch of the register tree.
        About 720 hold cells are budgeted.
-     - Post-tree timing of the SRAM paths in runs/ (clock tree stage, open)
+     - Clock tree run C1 in runs/: SRAM read slack 1.031 ns at the slow
+       corner, 150 cells added by repair after the tree
    * - R12
      - The outline was sized before scan replacement, giving 55.4% in place
        of 53%.
@@ -102,7 +103,8 @@ their plusargs (``+test=NAME``) and are described in the testbench.
      - Minor
      - The reset crossing entries are limited to ``func``, and ``shift`` has
        entries of its own.
-     - Crossings check of the sign-off run (open until the first whole run)
+     - Crossings check of the sign-off command on the routed layout R1
+       (passes in ``func``; ``shift`` only shifts the chains)
    * - S1
      - Shadow writes and ARM in seven consecutive ring cycles while a commit
        finishes: S0 and S1 are refused, the rest and ARM accepted, and a mix

@@ -83,3 +83,16 @@ reason = "busy level into a two-flop synchronizer"
 scheme = "qualified"
 from = ["u_ring_node.g_shadow*.value"]
 reason = "shadow coefficients, copied by the core only while the synchronized request holds them steady"
+
+# Scan port budgets in the functional mode, where the chains are idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where scan chain 3 passes between clk and ring_clk"

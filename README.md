@@ -12,11 +12,13 @@ ports and registers in doc/interface.rst.
 ![Placed monza_ddp, SRAM rows north and south, pipeline in the east channel](runs/monza_ddp_place.png)
 
 **Status.** The block is not signed off. The RTL, the testbench and the flow
-through placement are complete at full size (DATA_WIDTH 16), and placed
-slow-corner timing meets 9.71 ns with ideal clocks. Scan stitching, the clock
-tree, routing, GDS and the whole sign-off run are still open, so the layout
-targets below have no measured figure yet. Figures are from commit d816140
-and the runs named in the table (runs/runs.rst).
+through placement are complete at full size (DATA_WIDTH 16), and the landing
+checks run them. The first layout has been routed and streamed to GDS (run
+R1): setup holds at 9.71 ns with routed parasitics, but 36 router DRC
+markers, 45 antenna violations on SRAM inputs and six hold misses on scan
+inputs remain, and the whole sign-off run has not been made. The RTL behind
+every figure is that of commit d816140. The runs are listed in
+runs/runs.rst.
 
 ## Targets
 
@@ -25,18 +27,19 @@ run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | +0.021 ns at placement, ideal clocks | P3 |
-| Hold at every corner | >= 0 | -0.035 ns at the fast corner before the clock tree | P3 |
+| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | +0.291 ns routed (flow parasitics) | R1 |
+| Hold at every corner | >= 0 | -0.161 ns fast, -0.372 ns slow, scan inputs only | R1 |
 | Burst to last beam (`bench_burst_cycles`) | <= 8,320 cycles | 8,296 | bench, workload |
 | Latency, read issue to beam (`bench_latency_cycles`) | <= 113, fixed | 102 on every column | bench, workload |
 | Outline aspect | 1.5:1 | 1.4998 (2313.12 x 1542.24 um die) | P3 |
 | Starting utilization | 53% | 53.00% | P3 |
 | Cells | about 32,000 (ceiling 64,000) | 41,918 without buffers and ties | S2 |
-| Routing layers | Metal1 to TopMetal1 | set in the flow, not routed yet | open |
+| Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1 used | R1 |
+| Router DRC and antennas | clean | 36 markers, 45 antenna violations | R1 |
+| Scan | four chains | four chains of 1,337 to 1,338, shift simulation passes | T1 |
 | Static IR drop | <= 3% per rail | not measured | open |
 | Idle power | <= 15% of full load | not measured | open |
-| Scan | four chains | replaced, not stitched | open |
-| DRC, LVS, antennas | clean | not run | open |
+| DRC and LVS decks | clean | not run to completion | open |
 
 Bench figures come from `signoff run --only lock,design,bench` on the same
 commit. Coverage is 99.8% of lines and 99.0% of branches, and the bench
@@ -73,6 +76,9 @@ checkout is temporary.
 |---|---|
 | `make ci` | The landing checks: model tests, bench, coverage and mutants, the flow through placement, the floorplan check (and its failure on a bad input), the flow guards on bad inputs, and `signoff run --early` |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving a database under build/monza_ddp |
+| `make stitch`, `make cts`, `make route`, `make gds` | Scan stitching, clock tree, routing and the GDS |
+| `make signoff` | The sign-off command on the final layout and the project's own checks |
+| `make scan-shift`, `make four-state` | The own scan shift and four-state simulations, and their `-fails` twins |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make picture` | runs/monza_ddp_place.png from the placed database |
 | `python3 model/make_cases.py` | Regenerates tests/cases |

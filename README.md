@@ -16,7 +16,9 @@ through placement are complete at full size (DATA_WIDTH 16), and the landing
 checks run them. The first layout has been routed and streamed to GDS (run
 R1): setup holds at 9.71 ns with routed parasitics, but 36 router DRC
 markers, 45 antenna violations on SRAM inputs and six hold misses on scan
-inputs remain, and the whole sign-off run has not been made. The RTL behind
+inputs remain. The sign-off command has run on that layout by groups (run
+SO1), and its misses stand in signoff/pending. The whole run in one go has
+not been made. The RTL behind
 every figure is that of commit d816140. The runs are listed in
 runs/runs.rst.
 
@@ -27,18 +29,18 @@ run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | +0.291 ns routed (flow parasitics) | R1 |
-| Hold at every corner | >= 0 | -0.161 ns fast, -0.372 ns slow, scan inputs only | R1 |
+| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | -0.288 ns on 3 endpoints (+0.291 ns with the flow's parasitics) | SO1, R1 |
+| Hold at every corner | >= 0 | -0.343 ns in shift (scan inputs), -0.0005 ns in func at fast | SO1 |
 | Burst to last beam (`bench_burst_cycles`) | <= 8,320 cycles | 8,296 | bench, workload |
 | Latency, read issue to beam (`bench_latency_cycles`) | <= 113, fixed | 102 on every column | bench, workload |
 | Outline aspect | 1.5:1 | 1.4998 (2313.12 x 1542.24 um die) | P3 |
 | Starting utilization | 53% | 53.00% | P3 |
 | Cells | about 32,000 (ceiling 64,000) | 41,918 without buffers and ties | S2 |
 | Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1 used | R1 |
-| Router DRC and antennas | clean | 36 markers, 45 antenna violations | R1 |
+| Router DRC and antennas | clean | 36 markers, 45 antenna violations | R1, SO1 |
 | Scan | four chains | four chains of 1,337 to 1,338, shift simulation passes | T1 |
-| Static IR drop | <= 3% per rail | not measured | open |
-| Idle power | <= 15% of full load | not measured | open |
+| Static IR drop | <= 3% per rail | 0.091% VSS, 0.078% VDD | SO1 |
+| Idle power | <= 15% of full load | not measured (40.44 mW over the whole workload) | open, SO1 |
 | DRC and LVS decks | clean | not run to completion | open |
 
 Bench figures come from `signoff run --only lock,design,bench` on the same

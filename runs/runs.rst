@@ -23,6 +23,7 @@ T1     16          Scan stitching   +0.021      0.000      -0.023     -         
 C1     16          Clock tree       +0.018      0.000      +0.030     -         -      843,469
 G1     16          Global route     -           -          -          0         -      -
 R1     16          Detailed route   +0.291      0.000      -0.161     0         36     843,622
+SO1    16          Sign-off on R1   -0.288      -0.452     -0.343     -         36     843,622
 =====  ==========  ===============  ==========  =========  =========  ========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -37,3 +38,4 @@ The records below give the cause and the decision of each run.
   antenna check after it found 517 violations, which 581 jumpers on 511 nets
   cut to 12 and 28 diodes to none
 * R1: route.rst
+* SO1: signoff_r1.rst (hold is the worst of both modes and all corners)

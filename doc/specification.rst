@@ -329,6 +329,23 @@ coefficient registers, shadow registers) have gates of their own. Only the
 sequencer, the input handshake, the ring node and the synchronizers run
 between bursts. Every gate is forced open by ``scan_en``.
 
+The clock tree is held to the budget below at the slow corner, with the
+extracted parasitics of the final layout. Insertion delay counts from the
+clock port to the clock pins of registers, latches and SRAMs. Skew is the
+spread of arrivals over the register sinks of one clock. The root gates'
+enables are launched by sequencer registers at the leaves and captured at
+gates near the root, so the insertion delay comes off their budget, and half
+a period keeps the rest for the enable logic. ``make clock-tree`` measures
+the figures at the slow and fast corners.
+
+===========================  ===============  ============================
+Figure                       Limit, slow      Reason
+===========================  ===============  ============================
+Insertion delay, maximum     4.855 ns         Half the core period
+Register skew, each clock    0.971 ns         A tenth of the core period
+Root gate enable slack       0 ns or more     Gating check at the gate
+===========================  ===============  ============================
+
 4.3 Resets
 ----------
 
@@ -406,8 +423,8 @@ the flag blocks status reads for at least that long.
 
 The outline is a rectangle of aspect ratio 1.5:1 (width to height) at a
 starting utilization of 53%. Utilization counts the standard-cell area of the
-scan-replaced netlist and the eight macros over the core area. The exact
-outline is fixed at RTL freeze.
+scan-replaced netlist and the eight macros over the core area. The outline
+below is fixed at RTL freeze (section 6.1).
 
 The SRAMs stand in two rows of four along the north and south core edges,
 from the west end. The north row is placed R0 and the south row MX, so that
@@ -423,3 +440,32 @@ core (they also cross the SRAMs' Metal4 supply pins) and vertical TopMetal1
 stripes, which are the block's supply pins. TopMetal2 belongs to the chip
 grid. Signals route on Metal1 to TopMetal1. The static IR drop is at most 3%
 per rail.
+
+6.1 RTL freeze and outline
+--------------------------
+
+The RTL is frozen at the content of rtl/ in commit d816140. Later RTL changes
+need a reason from a report, a review or a failing test, and are listed here
+with it. None has been made.
+
+The frozen netlist, with every flop counted at the area of its scan twin,
+holds 725,327 um2 of standard cells beside 1,121,462 um2 of SRAM. At 53%
+starting utilization and 1.5:1 this gives the outline below. The core sits
+10.08 um inside the die across (21 sites) and 11.34 um upright (3 rows), and
+both sides are whole numbers of sites and rows.
+
+=======================  =======================  =============
+Figure                   Value                    Unit
+=======================  =======================  =============
+Die                      2313.12 x 1542.24        um
+Die area                 3,567,386                um2
+Core                     2292.96 x 1519.56        um
+Core area                3,484,290                um2
+Aspect, die              1.4998
+Starting utilization     53.00                    %
+=======================  =======================  =============
+
+The floorplan stage computes the outline from the netlist, and the floorplan
+check (``make check-floorplan``) holds every placed and final database to the
+utilization, the aspect ratio and the pin sides.
+

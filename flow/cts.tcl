@@ -144,9 +144,11 @@ foreach inst $banks {
     lappend hookup $best_row
 }
 
-# Long hook-up wires get buffers of their own.
+# Long hook-up wires get buffers of their own. Leaf nets longer than 300 um
+# are split too, because a few leaf clusters of the gated trees spread their
+# sinks over hundreds of microns, and their routed slew broke 150 ps.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 300
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -169,11 +171,13 @@ set setup_before_repair [worst_slack -max -corner slow]
 set hold_before_repair  [worst_slack -min -corner fast]
 set cells_before_hold   [llength [$block getInsts]]
 
-repair_design
-repair_timing -setup -repair_tns 100
-# A hold margin of 30 ps covers the step from estimated to extracted
-# parasitics.
-repair_timing -hold -hold_margin 0.03
+# Routed wires load the SRAM pins more than the estimate, and the macro's
+# limits are tight (64 fF on A_DOUT), so slew and load keep a fifth in hand.
+repair_design -slew_margin 20 -cap_margin 20
+# Extracted delays ran about 5% over the estimate on the longest paths, so
+# setup keeps 0.15 ns and hold 0.05 ns for the step to routed parasitics.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 detailed_placement

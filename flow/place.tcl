@@ -183,7 +183,7 @@ lappend regions [create_guide pipeline \
 # Global placement
 # ---------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # The regions only guide global placement. Repair buffers join no group,
 # so the regions are dropped before repair and legalization, which move
@@ -196,13 +196,53 @@ foreach region $regions {
 }
 
 # ---------------------------------------------------------------------------
+# SRAM tie cells
+# ---------------------------------------------------------------------------
+
+# The SRAMs' held inputs (BIST port, bit mask, delay select) each have a tie
+# cell of their own. The placer leaves them wherever the netlist pulls, and
+# a long tie net breaks the antenna rule at the macro pin, whose abstract
+# gives no gate area. Each tie goes just outside the halo, facing its pin.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved_ties 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box  [$inst getBBox]
+    set halo [$inst getHalo]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            set tie [$driver getInst]
+            if {![$driver isOutputSignal] || ![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$tie getMaster] getWidth] / 2}]
+            if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+                set y [expr {[$box yMin] - [$halo yMin] - 2 * $row_height}]
+            } else {
+                set y [expr {[$box yMax] + [$halo yMax] + $row_height}]
+            }
+            $tie setLocation $x $y
+            incr moved_ties
+        }
+    }
+}
+puts "SRAM tie cells placed beside their pins: $moved_ties"
+
+# ---------------------------------------------------------------------------
 # Electrical repair and legalization
 # ---------------------------------------------------------------------------
 
 # Every switching port gets its own buffer beside the pin.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # ---------------------------------------------------------------------------

@@ -70,15 +70,31 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 }
 detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1 -droute_end_iter $end_iteration
 
-set router_violations 0
-if {[file exists $drc_file]} {
-    set file [open $drc_file]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr router_violations
+proc router_markers {drc_file} {
+    set count 0
+    if {[file exists $drc_file]} {
+        set file [open $drc_file]
+        foreach line [split [read $file] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr count
+            }
         }
+        close $file
     }
-    close $file
+    return $count
+}
+set router_violations [router_markers $drc_file]
+
+# Antennas on the routed wires
+# The detailed router's wires differ from the global guides that the first
+# repair saw, so the check is repeated on the routed nets, and each repair
+# is followed by another detailed route of the nets it touched.
+set antenna_rounds 0
+while {$antenna_rounds < 3 && [check_antennas] > 0} {
+    incr antenna_rounds
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $end_iteration
+    set router_violations [router_markers $drc_file]
 }
 
 # ---------------------------------------------------------------------------
@@ -95,15 +111,9 @@ global_connect
 
 set antenna_violations [check_antennas -report_file [report_file route_antennas.txt]]
 
-# ---------------------------------------------------------------------------
-# Final views
-# ---------------------------------------------------------------------------
-
-# The views are written ahead of extraction, which drops the router's
+# The database is written ahead of extraction, which drops the router's
 # patches.
-write_db  [file join $::env(BUILD_DIR) 6_final.odb]
-write_def [file join $::env(BUILD_DIR) 6_final.def]
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file join $::env(BUILD_DIR) 6_final.v]
+write_db [file join $::env(BUILD_DIR) 5_route.odb]
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -111,9 +121,9 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file join $::env(BUIL
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) IHP_rcx_patterns.rules]
-set spef [file join $::env(BUILD_DIR) 6_final.spef]
+set spef [file join $::env(BUILD_DIR) 5_route.spef]
 write_spef $spef
-read_spef $spef
+read_corner_spef $spef
 
 # Port budgets count from the mean clock arrival, so the constraints are
 # read again once the extracted parasitics are in.
@@ -129,6 +139,7 @@ stage_report route.txt [list \
     [list "Hold WNS at global route, fast" $hold_global_route ns] \
     [list "Global route overflow" 0 ""] \
     [list "Router DRC markers" $router_violations ""] \
+    [list "Antenna repair rounds after detailed route" $antenna_rounds ""] \
     [list "Antenna violations" $antenna_violations ""]]
 
 # The database is kept for inspection whatever the router left.

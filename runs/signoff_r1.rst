@@ -70,7 +70,25 @@ sdc                    19 of 21     21 of 21     21 of 21
 constrained            19 of 19     18 of 19     19 of 19
 =====================  ===========  ===========  ===========
 
-4 Not run or open
+4 Gate simulation and equivalence
+=================================
+
+The groups left out above were run later on the same layout
+(``--only gatesim,equiv,rtl``, three jobs). All three passed.
+
+::
+
+  PASS  equiv        6 of 6 items passed, 83 s
+          note: compared only with scan_en = 0, scan_mode = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+  PASS  gatesim      24 of 24 items passed, 249 s
+  PASS  rtl          6 of 6 items passed, 361 s
+
+The scan outputs are left out of both comparisons because scan is inserted
+after synthesis. The chains are checked by the project's scan shift
+simulation instead.
+
+5 Not run or open
 =================
 
 The DRC and LVS decks had not finished when this record was written. The

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES)
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
-.PHONY: all synth floorplan place stitch cts route eco gds check-stitch check-final check-floorplan check-floorplan-fails model-test function early ci picture flow-guards-fail signoff clean FORCE
+.PHONY: all synth floorplan place stitch cts route gds check-stitch check-final check-floorplan check-floorplan-fails model-test function early ci picture flow-guards-fail signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -57,7 +57,6 @@ $(BUILD_DIR)/signatures/3_place.sig:        flow/place.tcl $(SDC_FILES)
 $(BUILD_DIR)/signatures/3_2_stitch.sig:     flow/stitch.tcl flow/stage_report.tcl
 $(BUILD_DIR)/signatures/4_cts.sig:          flow/cts.tcl flow/stage_report.tcl $(SDC_FILES)
 $(BUILD_DIR)/signatures/5_route.sig:        flow/route.tcl flow/stage_report.tcl $(SDC_FILES)
-$(BUILD_DIR)/signatures/6_eco.sig:          flow/eco.tcl flow/stage_report.tcl $(SDC_FILES)
 $(BUILD_DIR)/signatures/6_gds.sig:          $(FLOW_HOME)/util/def2stream.py
 
 # ---------------------------------------------------------------------------
@@ -117,8 +116,7 @@ $(BUILD_DIR)/3_%.odb:
 
 stitch: $(BUILD_DIR)/3_2_stitch.odb
 cts:    $(BUILD_DIR)/4_cts.odb
-route:  $(BUILD_DIR)/5_route.odb
-eco:    $(BUILD_DIR)/6_final.odb
+route:  $(BUILD_DIR)/6_final.odb
 gds:    $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/3_2_stitch.odb:    $(BUILD_DIR)/3_place.odb        $(BUILD_DIR)/signatures/3_2_stitch.sig
@@ -127,19 +125,13 @@ $(BUILD_DIR)/4_cts.odb:         $(BUILD_DIR)/3_2_stitch.odb     $(BUILD_DIR)/sig
 $(BUILD_DIR)/4_%.odb:
 	$(run_stage)
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/signatures/5_route.sig
+# The routing stage repairs timing on the extracted routes and writes the
+# final database, DEF, netlist and SPEF.
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/signatures/5_route.sig
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(TIMED) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1 \
 		|| { tail -30 $(BUILD_DIR)/logs/5_route.log; exit 1; }
 	@tail -1 $(BUILD_DIR)/logs/5_route.log
-
-# The ECO stage repairs the routed database on its extracted parasitics and
-# writes the final database, DEF, netlist and SPEF.
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/signatures/6_eco.sig
-	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	$(TIMED) $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/logs/6_eco.log 2>&1 \
-		|| { tail -30 $(BUILD_DIR)/logs/6_eco.log; exit 1; }
-	@tail -1 $(BUILD_DIR)/logs/6_eco.log
 
 # KLayout finds the LEFs of its technology file relative to the DEF, so the
 # technology file is generated into the DEF's own folder.
@@ -310,19 +302,23 @@ four-state-fails:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# The sign-off command on the final layout, then the project's own checks on
-# the same build and the hand-off views. Every part runs, and the target
-# fails if any part fails. SIGNOFF_ARGS passes options such as --record.
+# The sign-off command on the final layout, with the project's own checks
+# and the hand-off views made beside it on the same build. Every part runs,
+# and the target fails if any part fails. SIGNOFF_ARGS passes options such
+# as --record.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOG   = $(BUILD_DIR)/logs/signoff_run.log
 
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
 	for check in "check-floorplan CHECK_STAGE=6_final.odb" four-state \
 	             "scan-shift SCAN_DATABASE=$(BUILD_DIR)/6_final.odb" \
 	             idle-power clock-tree views views-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -35,8 +35,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # run parallel to the rails, so they stand in a grid of their own: in the
 # core grid the generator looks for rail connections on Metal5 and stops
 # with PDN-0179.
+# Each stripe lies between two rails (0.79 um above a row edge, pitch and
+# pair step whole rows). A stripe over a rail put its TopVia1 array on top
+# of the rail's via stack, and the merged cuts broke TV1.a (0.42 um).
 define_pdn_grid -name metal5 -voltage_domains CORE
-add_pdn_stripe -grid metal5 -layer Metal5 -width 2.20 -pitch 50.40 -offset 12.60 -spacing 23.00
+add_pdn_stripe -grid metal5 -layer Metal5 -width 2.20 -pitch 52.92 -offset 9.45 -spacing 20.48
 add_pdn_connect -grid metal5 -layers {Metal5 TopMetal1}
 
 # ---------------------------------------------------------------------------

@@ -327,6 +327,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 
 include mk/views.mk
 include mk/clock_tree.mk
+include mk/idle_power.mk
 
 # ---------------------------------------------------------------------------
 # Clean

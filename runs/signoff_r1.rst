@@ -88,8 +88,37 @@ The scan outputs are left out of both comparisons because scan is inserted
 after synthesis. The chains are checked by the project's scan shift
 simulation instead.
 
-5 Not run or open
+5 DRC and LVS
+=============
+
+The decks were run on the same layout (``--only drc,lvs``, four jobs). LVS
+took 52 minutes, and each part of the DRC deck 30 to 80 minutes.
+
+::
+
+  FAIL  lvs          9 of 10 items passed, 3142 s
+          fail shorts: 5 shorts: VDD [FILLER_59_4167/VDD (2010.72, 236.25)]
+          with VSS [...], net11200 [_103705_/B1 (1482.48, 992.25)] with
+          _025903_ [...] with _026710_ [...], ...
+
+  DRC part   Markers  Rules
+  back       449      TV1.a 436, M2.b 11, M3.b 1, M4.b 1
+  front      0
+  wells      0
+  extra1-3   0
+  extra5     0
+
+Four of the LVS shorts and the Metal2 to Metal4 spacing markers are the 36
+router markers near (1466, 981) um. The TV1.a markers are TopVia1 cuts of
+0.42 x 1.26 um, 436 in all, on every third horizontal Metal5 stripe (y =
+124, 275, 427 um and so on, a step of 151.2 um or 40 rows) at each TopMetal1
+crossing. Those stripes lie over a Metal1 rail, and the stripe's TopVia1
+array merged with the via stack of the rail below it. The supply short is
+reported at a filler's pins, but the merged stacks are its likely cause,
+since a stripe of one net lay over rails of both nets. The power grid was
+changed so that every Metal5 stripe lies between two rails (runs/correlation.rst).
+
+6 Not run or open
 =================
 
-The DRC and LVS decks had not finished when this record was written. The
-misses above stand in signoff/pending with their figures.
+The misses above stand in signoff/pending with their figures.

@@ -43,10 +43,22 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
     # premise on each stitched netlist: it traces every scan flop's SCE to
     # the scan_en port through buffers alone. The inputs behind the lockup
     # latches are left to the bound below.
+    # Hold buffers may stand between a lockup latch and its scan input, so
+    # the latch's loads are followed through buffers and delay cells.
     set lockup_outputs [get_pins -quiet scan_lockup*/Q]
     set lockup_loads {}
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $lockup_outputs] -filter "direction == input"] {
-        lappend lockup_loads [get_full_name $pin]
+    set frontier $lockup_outputs
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $frontier] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_(buf|dlygate|dlyb)} [get_property $cell ref_name]]} {
+                lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+            } else {
+                lappend lockup_loads [get_full_name $pin]
+            }
+        }
+        set frontier $next
     }
     set scan_data {}
     foreach pin [get_pins -quiet */SCD] {

@@ -184,6 +184,54 @@ proc extract_elsewhere {database spef} {
     read_flow_constraints
 }
 
+# Signal nets whose total capacitance in the SPEF exceeds the given multiple
+# of a half-perimeter estimate
+proc detoured_nets {spef ratio} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set file  [open $spef]
+    set names [dict create]
+    set found {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+            dict set names $index $name
+        } elseif {[regexp {^\*D_NET (\*[0-9]+) ([0-9.eE+-]+)} $line -> index capacitance]} {
+            if {![dict exists $names $index]} {
+                continue
+            }
+            set net [$block findNet [dict get $names $index]]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} [dict get $names $index]]]
+            }
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                set box [$iterm getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+            if {[llength $xs] < 2} {
+                continue
+            }
+            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+            if {$capacitance > $ratio * 0.0002 * ($span + 10.0)} {
+                lappend found $net
+            }
+        }
+    }
+    close $file
+    return $found
+}
+
 extract_elsewhere [file join $::env(BUILD_DIR) 5_route.odb] [file join $::env(BUILD_DIR) 5_route.spef]
 set before [figures]
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > [report_file route_setup_before_eco.txt]
@@ -247,6 +295,17 @@ if {$eco} {
             dict set touched $name $net
         }
     }
+    # Detours
+    # The first detailed route left a few nets far longer than their pins'
+    # span: one two-pin net of 89 um carried 187 fF, and its nand2_1 took
+    # 1.6 ns. Signal nets whose extracted capacitance is more than three
+    # times what their half perimeter needs (0.2 fF/um, 10 um added) are
+    # routed again with the repaired nets, on a routing that is no longer
+    # congested.
+    set detoured [detoured_nets [file join $::env(BUILD_DIR) 5_route.spef] 3.0]
+    foreach net $detoured {
+        dict set touched [$net getName] $net
+    }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -254,7 +313,7 @@ if {$eco} {
         }
         incr rerouted
     }
-    puts "Timing repair: $changed_cells cells new or changed, $rerouted nets rerouted"
+    puts "Timing repair: $changed_cells cells new or changed, [llength $detoured] detoured nets, $rerouted nets rerouted"
 
     global_route -end_incremental
     detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $end_iteration

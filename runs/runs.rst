@@ -24,6 +24,16 @@ C1     16          Clock tree       +0.018      0.000      +0.030     -         
 G1     16          Global route     -           -          -          0         -      -
 R1     16          Detailed route   +0.291      0.000      -0.161     0         36     843,622
 SO1    16          Sign-off on R1   -0.288      -0.452     -0.343     -         36     843,622
+E0     16          Repair on R1     -           -          -          -         -      -
+P4     16          Placement        +0.037      0.000      -0.097     -         -      773,437
+C2     16          Clock tree       +0.248      0.000      +0.050     -         -      862,569
+R2     16          Detailed route   -           -          -          0         0      -
+P5     16          Placement        +0.020      0.000      -0.118     -         -      786,404
+T2     16          Scan stitching   +0.020      0.000      -0.107     -         -      793,996
+C3     16          Clock tree       -0.138      -0.153     +0.050     -         -      873,775
+R3     16          Route, repair    -1.385      -6.736     +0.030     0         0      875,551
+SO2    16          Sign-off on R3   -1.385      -6.736     +0.025     -         0 (*)  875,551
+R4     16          Route, repair    -1.197      -5.597     +0.025     0         0      875,551
 =====  ==========  ===============  ==========  =========  =========  ========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -39,3 +49,13 @@ The records below give the cause and the decision of each run.
   cut to 12 and 28 diodes to none
 * R1: route.rst
 * SO1: signoff_r1.rst (hold is the worst of both modes and all corners)
+* E0, P4, C2 and R2: correlation.rst. E0 tried the repair after routing as a
+  stage of its own on R1 and was stopped in its reroute. W2 (P4 to R2) ran
+  the flow with the corrected parasitics through routing, and its routed
+  database was lost when the stage failed after writing it
+* P5, T2, C3, R3 and SO2: signoff_f1.rst, the stages of run F1, which is
+  ``make signoff`` on a clean checkout of commit b7920f8. SO2's DRC column
+  counts the markers of the kit's deck; (*) in the seven of its nine parts
+  that had finished
+* R4: route_r4.rst, the routing stage of F1 again with a reroute of detoured
+  nets; its figures are from the timing group of the sign-off command

@@ -11,41 +11,55 @@ ports and registers in doc/interface.rst.
 
 ![Placed monza_ddp, SRAM rows north and south, pipeline in the east channel](runs/monza_ddp_place.png)
 
-**Status.** The block is not signed off. The RTL, the testbench and the flow
-through placement are complete at full size (DATA_WIDTH 16), and the landing
-checks run them. The first layout has been routed and streamed to GDS (run
-R1): setup holds at 9.71 ns with routed parasitics, but 36 router DRC
-markers, 45 antenna violations on SRAM inputs and six hold misses on scan
-inputs remain. The sign-off command has run on that layout by groups (run
-SO1), and its misses stand in signoff/pending. The whole run in one go has
-not been made. The RTL behind
-every figure is that of commit d816140. The runs are listed in
-runs/runs.rst.
+**Status.** The block is not signed off. The whole sign-off run has been made from a clean
+checkout (run F1, `make signoff` on commit b7920f8, runs/signoff_f1.rst). It
+routes without a DRC marker, an open, a short or an antenna violation, meets
+hold in both modes at every corner, and meets the IR drop, idle power,
+latency and burst targets. Setup misses by 1.385 ns on 10 endpoints of the
+steering rotator's CORDIC stage 3, and four more items miss; each stands in
+signoff/pending with its figure. The kit's DRC deck and LVS were still running in F1 when this was written:
+the parts of the DRC deck that had finished (back end, front end, wells and
+four of the six further parts) found nothing, and two parts (density and
+fill rules, latch-up ties) had not finished after two hours. A second route of
+the same clock tree database with detoured nets rerouted (run R4) reached
+-1.197 ns.
+
+**RTL freeze.** The RTL is frozen at the content of rtl/ in commit d816140.
+At 53% starting utilization of the frozen, scan-replaced netlist and 1.5:1,
+the die is 2313.12 x 1542.24 um (3,567,386 um2) and the core 2292.96 x
+1519.56 um (3,484,290 um2), as doc/specification.rst (section 6.1) records.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
 The table holds each target of the specification against its figure and the
-run that measured it.
+run that measured it. F1 is `make signoff` on a clean checkout (runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | -0.288 ns on 3 endpoints (+0.291 ns with the flow's parasitics) | SO1, R1 |
-| Hold at every corner | >= 0 | -0.343 ns in shift (scan inputs), -0.0005 ns in func at fast | SO1 |
-| Burst to last beam (`bench_burst_cycles`) | <= 8,320 cycles | 8,296 | bench, workload |
-| Latency, read issue to beam (`bench_latency_cycles`) | <= 113, fixed | 102 on every column | bench, workload |
-| Outline aspect | 1.5:1 | 1.4998 (2313.12 x 1542.24 um die) | P3 |
-| Starting utilization | 53% | 53.00% | P3 |
-| Cells | about 32,000 (ceiling 64,000) | 41,918 without buffers and ties | S2 |
-| Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1 used | R1 |
-| Router DRC and antennas | clean | 36 markers, 45 antenna violations | R1, SO1 |
-| Scan | four chains | four chains of 1,337 to 1,338, shift simulation passes | T1 |
-| Static IR drop | <= 3% per rail | 0.091% VSS, 0.078% VDD | SO1 |
-| Idle power | <= 15% of full load | not measured (40.44 mW over the whole workload) | open, SO1 |
-| DRC and LVS decks | clean | not run to completion | open |
+| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | -1.385 ns on 10 endpoints (TNS -6.736 ns) | F1 |
+| Hold at every corner, both modes | >= 0 | +0.025 ns worst | F1 |
+| Ring clock, 25 MHz, and shift at 25 MHz | met | met | F1 |
+| Port budgets, port register skew | 0.5 ns at slow | 0.527 ns on clk (16 of 133 registers over) | F1 |
+| Burst to last beam (`bench_burst_cycles`) | <= 8,320 cycles | 8,296 | F1, bench |
+| Latency, read issue to beam (`bench_latency_cycles`) | <= 113, fixed | 102 on every column | F1, bench |
+| Outline aspect | 1.5:1 | 1.4998 (2313.12 x 1542.24 um die) | F1 |
+| Starting utilization | 53% | 53.00% | F1 |
+| Cells | about 32,000 (ceiling 64,000) | 41,918 without buffers and ties | F1 |
+| Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1, none above | F1 |
+| Routing, antennas | clean | 0 opens, 0 shorts, 0 rule violations, 0 antenna nets | F1 |
+| Slew, capacitance, fanout | Liberty limits | one SRAM output at 90.95 fF against 64 fF | F1 |
+| Crossings | every one listed and bounded | all listed; one scan path behind a lockup latch unbounded | F1 |
+| Scan | four chains, full scan | four chains of 1,337 to 1,338 flops, shift simulation passes | F1 |
+| Static IR drop | <= 3% per rail | 0.064% VSS, 0.078% VDD | F1 |
+| Idle power | <= 15% of full load | 8.26% (3.644 mW idle, 44.115 mW busy) | F1 |
+| Clock tree budget | skew <= 0.971 ns, insertion <= 4.855 ns | skew 1.044 ns clk, 1.485 ns ring_clk; insertion 4.429 ns | F1 |
+| DRC (kit deck, no waiver) | clean | 0 markers in the 7 of 9 deck parts that finished; 2 parts not finished | F1 |
+| LVS | clean | not finished | F1 |
 
-Bench figures come from `signoff run --only lock,design,bench` on the same
-commit. Coverage is 99.8% of lines and 99.0% of branches, and the bench
-catches 30 of 30 drawn mutants and 19 of 20 control mutants (doc/verification.rst).
+Bench, coverage (over 90% of lines and branches) and mutants come from the
+same run. The power figure of the sign-off command is 42.56 mW over the whole
+workload at the typical corner.
 
 ## Layout
 
@@ -57,32 +71,40 @@ catches 30 of 30 drawn mutants and 19 of 20 control mutants (doc/verification.rs
 | tests/cases/ | Bench stimulus and expected beams, generated by model/make_cases.py |
 | constraints/ | SDC for the `func` and `shift` modes, and the flow's copy |
 | flow/ | Synthesis settings and the project's own Tcl stages |
-| scripts/ | Floorplan and scan target check |
-| signoff/ | Sign-off configuration and the locked limits |
+| mk/ | Make fragments for the hand-off views, the clock tree check and the idle power check |
+| scripts/ | The project's own checks: floorplan and scan targets, scan shift, four-state, idle power, clock tree, views |
+| signoff/ | Sign-off configuration, the locked limits and the pending list |
 | doc/ | Specification, interface, design review, verification |
-| runs/ | Run table, run records and the layout picture |
+| runs/ | Run table, run records, the sign-off record and the layout picture |
 
 ## Tools
 
 The project needs the installed tools: `signoff` (the sign-off command, which
 judges the design and is required), Yosys with read_slang, OpenROAD and
-OpenROAD-flow-scripts with the ihp-sg13g2 platform, Verilator, Python 3 with
-numpy, and pytest (installed by .ci/run from model/requirements.txt).
+OpenROAD-flow-scripts with the ihp-sg13g2 platform, KLayout, Verilator, Icarus
+Verilog, Python 3 with numpy, and pytest (installed by .ci/run from
+model/requirements.txt).
 
 ## Building
 
 `build/` holds every result. Make it a link to a cache folder first if the
-checkout is temporary.
+checkout is temporary. `make signoff` builds everything from synthesis on.
 
 | Command | Result |
 |---|---|
-| `make ci` | The landing checks: model tests, bench, coverage and mutants, the flow through placement, the floorplan check (and its failure on a bad input), the flow guards on bad inputs, and `signoff run --early` |
+| `make ci` | The landing checks: model tests, bench, coverage and mutants, a four-state simulation, the flow through placement, the floorplan check (and its failure on a bad input), the flow guards on bad inputs, and `signoff run --early` |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving a database under build/monza_ddp |
-| `make stitch`, `make cts`, `make route`, `make gds` | Scan stitching, clock tree, routing and the GDS |
-| `make signoff` | The sign-off command on the final layout and the project's own checks |
-| `make scan-shift`, `make four-state` | The own scan shift and four-state simulations, and their `-fails` twins |
-| `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make stitch`, `make cts`, `make route`, `make gds` | Scan stitching, clock tree, routing with timing repair on the extracted routes, and the GDS |
+| `make signoff` | The sign-off command on the final layout, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make views`, `make views-check` | LEF, Liberty at slow and fast (one session a corner), netlists, SPEF, SDC and GDS in build/monza_ddp/views, and their agreement check |
+| `make idle-power` | Idle-to-busy standard-cell power from a gate-level run of the workload |
+| `make clock-tree` | Insertion delay, skew and root gate enable slack at slow and fast |
+| `make scan-shift`, `make four-state` | The own scan shift and four-state simulations |
+| `make check-floorplan` | Floorplan and scan targets on a placed or final database |
 | `make picture` | runs/monza_ddp_place.png from the placed database |
 | `python3 model/make_cases.py` | Regenerates tests/cases |
+
+Each own check has a `-fails` twin that runs it on a generated bad input and
+passes only if the check rejects it.
 
 The test command is `make ci`, which `.ci/run` calls.

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES)
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
-.PHONY: all synth floorplan place stitch cts route gds check-stitch check-final check-floorplan check-floorplan-fails model-test function early ci picture flow-guards-fail signoff clean FORCE
+.PHONY: all synth floorplan place stitch cts route gds check-stitch check-final check-floorplan check-floorplan-fails model-test function early ci picture flow-guards-fail signoff signoff-extra-rules clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -320,6 +320,16 @@ signoff: $(BUILD_DIR)/6_final.gds
 	wait $$run || status=1; \
 	cat $(SIGNOFF_LOG); \
 	exit $$status
+
+# The kit's extra DRC rules, which the design's run leaves out, on the same
+# layout: the drc check alone, in a folder of its own so that it can run
+# beside `make signoff`. Its parts are single-threaded and take hours.
+EXTRA_RULES_LOG = $(BUILD_DIR)/logs/signoff_extra_rules.log
+
+signoff-extra-rules: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(dir $(EXTRA_RULES_LOG))
+	signoff run signoff/monza_ddp_extra_rules.toml --only drc --out build/signoff-extra-rules \
+	    -j $(NUM_CORES) > $(EXTRA_RULES_LOG) 2>&1; status=$$?; cat $(EXTRA_RULES_LOG); exit $$status
 
 # ---------------------------------------------------------------------------
 # Hand-off views and the project's own layout checks

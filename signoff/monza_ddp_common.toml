@@ -1,0 +1,100 @@
+# -----------------------------------------------------------------------------
+# monza_ddp_common.toml  Sign-off configuration of the monza_ddp block, shared
+# by monza_ddp.toml (the design's run) and monza_ddp_extra_rules.toml (the
+# kit's extra DRC rules alone)
+# -----------------------------------------------------------------------------
+include = "signoff/monza_ddp.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/monza_ddp/1_synth.v"
+odb = "build/monza_ddp/6_final.odb"
+gds = "build/monza_ddp/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/monza_ddp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/monza_ddp_shift.sdc"]
+
+# Power on the workload run
+[power]
+workload = "test=workload"
+mode = "func"
+
+# Port drivers and loads, and scan port budgets of the shift mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers after the floorplan and the chains are stitched after global placement"
+
+# Crossings between clk and ring_clk, and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset pins bypass the synchronizers and reach the flops directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request"]
+reason = "commit request into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.commit_acknowledge"]
+reason = "commit acknowledge into the ring's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.burst_gray", "u_sequencer.commit_gray", "u_sequencer.framing_gray"]
+reason = "Gray-coded counts, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.busy"]
+reason = "busy level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_shadow*.value"]
+reason = "shadow coefficients, copied by the core only while the synchronized request holds them steady"
+
+# Scan port budgets in the functional mode, where the chains are idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where scan chain 3 passes between clk and ring_clk"

@@ -172,11 +172,14 @@ set regions [list [create_guide clock_root \
     [list [list $strip_west [$core yMin] [expr {$strip_west + [microns 300]}] [expr {[$core yMin] + [microns 200]}]]] \
     $members(clock_root)]]
 
-# The read merge and the pipeline occupy the channel from 900 um west of
-# the SRAM rows' east end to the east core edge, next to the beam pins. The
-# region is one rectangle clear of the macros, which the placer needs.
+# The read merge and the pipeline occupy the whole channel between the SRAM
+# rows and the strip east of them, next to the beam pins. The region is one
+# rectangle clear of the macros, which the placer needs. A region that began
+# 900 um west of the SRAM rows' east end (run F1) packed the pipeline into
+# the east 1,450 um of the channel, far above the placement density, and the
+# first detailed route detoured nets there, which cost up to 1.4 ns of setup.
 lappend regions [create_guide pipeline \
-    [list [list [expr {$strip_west - [microns 900]}] $south_row_top [$core xMax] $north_row_bottom]] \
+    [list [list [$core xMin] $south_row_top [$core xMax] $north_row_bottom]] \
     $members(pipeline)]
 
 # ---------------------------------------------------------------------------

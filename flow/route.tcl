@@ -333,8 +333,11 @@ if {$eco} {
 # Fill and supplies
 # ---------------------------------------------------------------------------
 
-# Plain fill only, since the kit's decap cells break M1.b.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+# Plain fill only, since the kit's decap cells break M1.b. The widest cells
+# go first: with one- and two-site cells alone, run F1 held 409,978 fill
+# instances, and the kit's decks' run time follows the instance count.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 check_placement -verbose
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -351,7 +354,7 @@ set antenna_violations [check_antennas -report_file [report_file route_antennas.
 # patches.
 write_db  [file join $::env(BUILD_DIR) 6_final.odb]
 write_def [file join $::env(BUILD_DIR) 6_final.def]
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file join $::env(BUILD_DIR) 6_final.v]
+write_verilog -remove_cells $fill_cells [file join $::env(BUILD_DIR) 6_final.v]
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -186,7 +186,24 @@ lappend regions [create_guide pipeline \
 # Global placement
 # ---------------------------------------------------------------------------
 
+# The timing-driven placer's own repair stopped with RSZ-2008 ("wire step
+# options empty") on the 502-load core reset net once the pipeline region
+# spanned the whole channel. Nets of over 300 loads are therefore held out
+# of it, and the repair after global placement buffers them.
+set wide_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK} && [llength [$net getITerms]] > 300} {
+        lappend wide_nets [$net getName]
+    }
+}
+puts "Nets held out of the placer's repair: [llength $wide_nets]"
+foreach name $wide_nets {
+    set_dont_touch [get_nets $name]
+}
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+foreach name $wide_nets {
+    unset_dont_touch [get_nets $name]
+}
 
 # The regions only guide global placement. Repair buffers join no group,
 # so the regions are dropped before repair and legalization, which move

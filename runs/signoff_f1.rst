@@ -166,7 +166,12 @@ at slow. The idle window's standard-cell power is 87% clock network
 =======
 
 The kit's DRC deck runs in nine parts, each a single KLayout process, and
-LVS beside them. The table gives the parts as they stood when this record
+LVS beside them. The six extra parts are the kit's maximal deck, which the
+sign-off command cuts by rule: the latch-up rules LU.a, LU.d, LU.d1 and LU.c
+with LU.c1 each alone, the metal, via and slot rules together, and every
+other rule in the first part. (An earlier version of this table called the
+first part the density and fill rules; the density deck is a separate part
+of the drc check.) The table gives the parts as they stood when this record
 was written, about two hours after they started.
 
 ==========  =========  ===========================================
@@ -176,10 +181,10 @@ back        0          metals and vias, TV1.a among them
 front       0          active, poly, contacts
 wells       0          wells
 extra1      0          LU.a
-extra2      0
-extra3      0
-extra5      0
-extra0      -          density and fill rules, not finished
+extra2      0          LU.d
+extra3      0          LU.d1
+extra5      0          metal, via and slot rules
+extra0      -          every other rule of the maximal deck, not finished
 extra4      -          LU.c and LU.c1, not finished
 ==========  =========  ===========================================
 

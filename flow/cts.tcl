@@ -167,6 +167,142 @@ set_false_path -from [get_cells scan_lockup*]
 set_false_path -through [get_pins scan_lockup*/Q]
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------------------
+# Early leaves
+# ---------------------------------------------------------------------------
+
+# The register skew budget is 0.971 ns at slow (specification, section 4.2).
+# The tree builder balances each gated tree on its own, so registers beside
+# the root (the sequencer and the ring node) are clocked more than a
+# nanosecond before registers at the far end of a gated tree (run F1: 1.044
+# ns on clk and 1.485 ns on ring_clk after routing). Each leaf net whose
+# earliest register lies more than lift_budget_ns before the clock's latest
+# register gets buffers between its driver and its registers: first a
+# sg13g2_buf_4 that drives the registers, then sg13g2_buf_2 ahead of it,
+# one a round, until the leaf is within the budget. A leaf whose own
+# latest register would come too near the clock's latest is left alone.
+# The budget keeps a margin for the step from estimated to extracted
+# parasitics. SRAM clock pins are no registers here; they stay early.
+set lift_budget_ns 0.75
+set lift_step_ns   0.25
+set lift_rounds    10
+
+proc clock_gate_master {master} {
+    return [regexp {^sg13g2_s?lgcp} [$master getName]]
+}
+
+# {latest register arrival, {leaf net {earliest latest}}} of one clock
+proc leaf_arrivals {clock_name} {
+    set leaves [dict create]
+    set latest ""
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock_name} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [clock_gate_master $master]} {
+            continue
+        }
+        set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+        set name [[$iterm getNet] getName]
+        if {[dict exists $leaves $name]} {
+            lassign [dict get $leaves $name] early late
+            dict set leaves $name [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+        } else {
+            dict set leaves $name [list $arrival $arrival]
+        }
+    }
+    return [list $latest $leaves]
+}
+
+# A leaf net driven by a buffer, whose loads are all clock pins of
+# registers or latches, and no clock gate or port.
+proc lift_candidate {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isClocked] || [$master isBlock] || [clock_gate_master $master]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc lift_early_leaves {clock_name budget step rounds} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        lassign [leaf_arrivals $clock_name] latest leaves
+        if {$latest eq ""} {
+            error "no registers on $clock_name"
+        }
+        set lifted 0
+        dict for {name figures} $leaves {
+            lassign $figures early late
+            if {$early >= $latest - $budget || $late + $step > $latest} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {![lift_candidate $net]} {
+                continue
+            }
+            set driver [[driver_of $net] getInst]
+            if {[string match lift_* [$driver getName]]} {
+                set target [[$driver findITerm A] getNet]
+                set cell sg13g2_buf_2
+            } else {
+                set target $net
+                set cell sg13g2_buf_4
+            }
+            insert_buffer -net [$target getName] -buffer_cell $cell \
+                -buffer_name lift_${clock_name}_ -net_name lift_${clock_name}_net_
+            incr lifted
+        }
+        foreach net [$block getNets] {
+            if {[string match lift_* [$net getName]] && [$net getSigType] ne "CLOCK"} {
+                $net setSigType CLOCK
+            }
+        }
+        incr added $lifted
+        if {$lifted == 0} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    lassign [leaf_arrivals $clock_name] latest leaves
+    set early ""
+    dict for {name figures} $leaves {
+        if {$early eq "" || [lindex $figures 0] < $early} {
+            set early [lindex $figures 0]
+        }
+    }
+    puts [format "Leaf lift on %s: %d buffers, register arrivals %.3f to %.3f ns (estimate)" \
+        $clock_name $added $early $latest]
+    return [list $clock_name $added $early $latest]
+}
+
+set lifts {}
+foreach clock_name {clk ring_clk} {
+    lappend lifts [lift_early_leaves $clock_name $lift_budget_ns $lift_step_ns $lift_rounds]
+}
+detailed_placement
+estimate_parasitics -placement
+
 set setup_before_repair [worst_slack -max -corner slow]
 set hold_before_repair  [worst_slack -min -corner fast]
 set cells_before_hold   [llength [$block getInsts]]
@@ -235,6 +371,10 @@ stage_report cts.txt [list \
     [list "Input port slack, slow" [path_slack -path_delay max -corner slow -from [all_inputs]] ns] \
     [list "Input port hold slack, fast" [path_slack -path_delay min -corner fast -from [all_inputs]] ns] \
     [list "Clock tree buffers" $clock_buffers ""] \
+    [list "Leaf lift buffers, clk" [lindex $lifts 0 1] ""] \
+    [list "Register arrivals after lift, clk" [format "%.3f to %.3f" {*}[lrange [lindex $lifts 0] 2 3]] ns] \
+    [list "Leaf lift buffers, ring_clk" [lindex $lifts 1 1] ""] \
+    [list "Register arrivals after lift, ring_clk" [format "%.3f to %.3f" {*}[lrange [lindex $lifts 1] 2 3]] ns] \
     [list "Cells added by repair after the tree" $hold_cells ""]]
 puts [exec cat [report_file cts_skew.txt]]
 

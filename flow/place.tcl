@@ -85,17 +85,18 @@ proc register_inputs {registers} {
 
 # Registers by group: clock root, pipeline, and the rest
 set groups {clock_root pipeline rest}
+set guided {clock_root pipeline}
 set patterns(clock_root) {{^u_sequencer\.} {^u_[a-z]+_gate\.u_cell$}}
-set patterns(pipeline)   {{^u_buffer\.(merge|col)_} {^u_rotator\.} {^u_fft\.} {^u_corrector\.}}
+set patterns(pipeline)   {{^u_buffer\.} {^u_writer\.} {^u_rotator\.} {^u_fft\.} {^u_corrector\.}}
 foreach group $groups {
     set registers($group) {}
 }
 foreach inst [$block getInsts] {
-    if {![is_register $inst]} {
+    if {![is_register $inst] || [[$inst getMaster] isBlock]} {
         continue
     }
     set found rest
-    foreach group {clock_root pipeline} {
+    foreach group $guided {
         foreach pattern $patterns($group) {
             if {[regexp $pattern [$inst getName]]} {
                 set found $group
@@ -114,8 +115,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 set cone(rest)       [fanin_cone $rest_inputs]
-set cone(clock_root) [fanin_cone [register_inputs $registers(clock_root)]]
-set cone(pipeline)   [fanin_cone [register_inputs $registers(pipeline)]]
+foreach group $guided {
+    set cone($group) [fanin_cone [register_inputs $registers($group)]]
+}
 
 proc create_guide {name boxes members} {
     set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -134,11 +136,18 @@ proc microns {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-foreach group {clock_root pipeline} {
+foreach group $guided {
     set members($group) $registers($group)
-    set other [lsearch -inline -all -not -exact $groups $group]
+    set others [lsearch -inline -all -not -exact $groups $group]
     dict for {inst flag} $cone($group) {
-        if {![dict exists $cone([lindex $other 0]) $inst] && ![dict exists $cone([lindex $other 1]) $inst]} {
+        set shared 0
+        foreach other $others {
+            if {[dict exists $cone($other) $inst]} {
+                set shared 1
+                break
+            }
+        }
+        if {!$shared} {
             lappend members($group) $inst
         }
     }
@@ -178,6 +187,12 @@ set regions [list [create_guide clock_root \
 # 900 um west of the SRAM rows' east end (run F1) packed the pipeline into
 # the east 1,450 um of the channel, far above the placement density, and the
 # first detailed route detoured nets there, which cost up to 1.4 ns of setup.
+# The region keeps every other cell out, so the whole buffer (writer,
+# capture registers and read merge) belongs to it too: left outside, the
+# capture registers were pushed to the strip east of the SRAM rows, up to
+# 2,000 um from their banks' data pins. A region of the writer's own beside
+# the sample pins put 1,900 um between it and the sequencer, and a 22-level
+# path from smp_valid to the sequencer's clock enables missed by 3.1 ns.
 lappend regions [create_guide pipeline \
     [list [list [$core xMin] $south_row_top [$core xMax] $north_row_bottom]] \
     $members(pipeline)]
@@ -259,9 +274,31 @@ puts "SRAM tie cells placed beside their pins: $moved_ties"
 # Electrical repair and legalization
 # ---------------------------------------------------------------------------
 
-# Every switching port gets its own buffer beside the pin.
+# Every switching port gets its own buffer beside the pin. buffer_ports
+# leaves out an input whose net the placer's repair has already buffered;
+# where that left the port with more than one load, one buffer beside the
+# pin takes them all.
 estimate_parasitics -placement
 buffer_ports
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] < 2} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list $x $y] \
+        -buffer_name port_buffer_ -net_name port_net_
+    incr port_buffers
+}
+puts "Ports given a buffer after buffer_ports: $port_buffers"
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 

@@ -96,6 +96,7 @@ checkout is temporary. `make signoff` builds everything from synthesis on.
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving a database under build/monza_ddp |
 | `make stitch`, `make cts`, `make route`, `make gds` | Scan stitching, clock tree, routing with timing repair on the extracted routes, and the GDS |
 | `make signoff` | The sign-off command on the final layout, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff-extra-rules` | The kit's extra DRC rules (its maximal deck), which the design's sign-off configuration leaves out, on the same layout; single-threaded parts that take hours |
 | `make views`, `make views-check` | LEF, Liberty at slow and fast (one session a corner), netlists, SPEF, SDC and GDS in build/monza_ddp/views, and their agreement check |
 | `make idle-power` | Idle-to-busy standard-cell power from a gate-level run of the workload |
 | `make clock-tree` | Insertion delay, skew and root gate enable slack at slow and fast |

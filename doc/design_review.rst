@@ -90,9 +90,10 @@ their plusargs (``+test=NAME``) and are described in the testbench.
      - Minor
      - SRAM clock pins hang on their bank's branch of the register tree.
        About 720 hold cells are budgeted.
-     - Clock tree runs C1 and C3 in runs/: SRAM read slack 1.031 ns and
-       0.768 ns at the slow corner, 150 and 242 cells added by repair after
-       the tree; hold met at every corner in the sign-off run F1
+     - Clock tree runs C1, C3 and C6 in runs/: SRAM read slack 1.031 ns,
+       0.768 ns and 1.940 ns at the slow corner, 150, 242 and 150 cells
+       added by repair after the tree; hold met at every corner in the
+       sign-off runs F1 and F2
    * - R12
      - The outline was sized before scan replacement, giving 55.4% in place
        of 53%.
@@ -104,8 +105,8 @@ their plusargs (``+test=NAME``) and are described in the testbench.
      - Minor
      - The reset crossing entries are limited to ``func``, and ``shift`` has
        entries of its own.
-     - Crossings check of the sign-off command on the routed layouts R1
-       and F1 (passes in ``func``; ``shift`` only shifts the chains)
+     - Crossings check of the sign-off command on the routed layouts R1,
+       F1 and F2 (passes in ``func``; ``shift`` only shifts the chains)
    * - S1
      - Shadow writes and ARM in seven consecutive ring cycles while a commit
        finishes: S0 and S1 are refused, the rest and ARM accepted, and a mix

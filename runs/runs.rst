@@ -34,6 +34,18 @@ C3     16          Clock tree       -0.138      -0.153     +0.050     -         
 R3     16          Route, repair    -1.385      -6.736     +0.030     0         0      875,551
 SO2    16          Sign-off on R3   -1.385      -6.736     +0.025     -         0 (*)  875,551
 R4     16          Route, repair    -1.197      -5.597     +0.025     0         0      875,551
+R5     16          Route, repair    -1.339      -6.260     +0.029     0         0 (+)  875,419
+P6     16          Placement, stop  -           -          -          -         -      -
+P7     16          Placement        -0.185      -0.753     -0.151     -         -      771,581
+P8     16          Placement        -3.103      -342.340   +0.007     -         -      815,600
+C4     16          Clock tree       -0.480      -4.012     +0.051     -         -      853,098
+P10    16          Placement        +0.308      0.000      -0.089     -         -      764,158
+C5     16          Clock tree       +0.201      0.000      +0.051     -         -      837,072
+P11    16          Placement        +0.308      0.000      -0.089     -         -      764,158
+T3     16          Scan stitching   +0.299      0.000      -0.081     -         -      771,751
+C6     16          Clock tree       +0.201      0.000      +0.051     -         -      837,072
+R6     16          Route, repair    +1.317      0.000      +0.031     0         0      838,068
+SO3    16          Sign-off on R6   +1.300      0.000      +0.031     -         0      838,068
 =====  ==========  ===============  ==========  =========  =========  ========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -59,3 +71,16 @@ The records below give the cause and the decision of each run.
   that had finished
 * R4: route_r4.rst, the routing stage of F1 again with a reroute of detoured
   nets; its figures are from the timing group of the sign-off command
+* R5: the routing stage of F1's clock tree database (C3) again, in a clean
+  clone of the flow of F1 with fill of up to eight sites, as a fallback for
+  the placement change; (+) the kit's main DRC deck and LVS passed on its
+  GDS (``--only drc,lvs``, three jobs: DRC 1,645 s, LVS 1,374 s). It is
+  recorded in signoff_f2.rst, section 7
+* P6 to P10, C4 and C5: placement_p6.rst, the trials that spread the
+  pipeline region over the whole channel (P9's placement repeats P7's
+  figures; C4 is its clock tree)
+* P11, T3, C6, R6 and SO3: signoff_f2.rst, the stages of run F2, which is
+  ``make signoff`` on a clean checkout of commit 4e81b58 with the pending
+  list of 49fcd47. SO3 ended with SIGNOFF PASS; its DRC column counts the
+  markers of the kit's main deck, and the extra rules are in section 5 of
+  that record

@@ -98,13 +98,16 @@ The items below are not covered, or are covered only in part.
   survivor.
 * The default branch of the sequencer's state decoder is not reached, because
   no input leads to an unused state code.
-* The scan-mode bypass of ``ddp_reset_sync`` is not reached, because the
-  bench runs in functional mode. The scan shift simulation, which would reach
-  it, is not written yet.
+* The scan-mode bypass of ``ddp_reset_sync`` is not reached by the RTL
+  bench, because the bench runs in functional mode. The scan shift
+  simulation (``make scan-shift``) holds ``scan_mode`` high on the final
+  netlist, but it checks only the shifted pattern at ``scan_out`` and does
+  not count towards coverage.
 * S4 (a torn Gray sample at a core reset) cannot be shown in a zero-delay
   simulation. The bench checks the refusal window, and the protection rests
   on the structure of specification section 5.
 * ``scan_out`` and in-window beats that arrive with ``ring_in_ack`` already
   high are not checked.
-* Gate-level simulation, equivalence and the other netlist checks have not
-  run, because the layout is not finished.
+* Gate-level simulation, equivalence and the other netlist checks ran on the
+  final layout of run F2 (runs/signoff_f2.rst) and passed; they hold scan
+  off, so the scan paths are covered by the scan shift simulation alone.

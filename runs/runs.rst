@@ -46,6 +46,7 @@ T3     16          Scan stitching   +0.299      0.000      -0.081     -         
 C6     16          Clock tree       +0.201      0.000      +0.051     -         -      837,072
 R6     16          Route, repair    +1.317      0.000      +0.031     0         0      838,068
 SO3    16          Sign-off on R6   +1.300      0.000      +0.031     -         0      838,068
+SO4    16          Release on R6    +1.300      0.000      +0.031     -         0      838,068
 =====  ==========  ===============  ==========  =========  =========  ========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -84,3 +85,5 @@ The records below give the cause and the decision of each run.
   list of 49fcd47. SO3 ended with SIGNOFF PASS; its DRC column counts the
   markers of the kit's main deck, and the extra rules are in section 5 of
   that record
+* SO4: signoff_f2.rst, section 4, the release run of the sign-off command
+  on the same layout, SIGNOFF PASS with the record compared

@@ -147,6 +147,34 @@ Views and their check       pass    LEF, Liberty slow and fast, netlists,
                                     SPEF, SDC, GDS
 ==========================  ======  ============================================
 
+Release run SO4
+---------------
+
+After the record was committed (commit ec47c5c), ``signoff run
+signoff/monza_ddp.toml --release`` (eight jobs, its own output folder) ran
+on the same layout in the same clone and printed::
+
+  SIGNOFF PASS monza_ddp: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults
+
+Its record check found all 21 figures within 2% of runs/signoff.csv. As
+the release bars prescribe above 10,000 cells, its drc check left out the
+kit's extra rules; the main deck ran in 1,225 s without a marker.
+
+Notes that both runs print, and what stands behind them:
+
+* Crossings: the reset bypass in shift mode (``other/rst_n``) is listed
+  with its reason and not verified by the command; the shift mode is not
+  searched, since it only shifts the chains.
+* Exceptions: the false path to scan data inputs inside clk
+  (constraints/monza_ddp_func.sdc) rests on the project's scan shift check,
+  which traces every scan flop's SCE to the scan_en port through buffers
+  alone on the final netlist.
+* equiv and rtl compare with scan held off; scan_out is covered by the scan
+  shift simulation.
+* Power leaves out glitch power (activity from a run without cell delays).
+* IR drop is static, with ideal supplies at the block's TopMetal1 pins.
+
 5 Extra DRC rules
 =================
 

@@ -21,7 +21,10 @@ four-state, scan shift on the final netlist, idle power, clock tree, views).
 Setup keeps 1.300 ns at slow and hold 0.031 ns at fast. The placement that
 closed it spreads the pipeline region over the whole channel
 (runs/placement_p6.rst); F1, with the pipeline packed into the channel's
-east end, had missed setup by 1.385 ns.
+east end, had missed setup by 1.385 ns. The release run of the sign-off
+command (`signoff run signoff/monza_ddp.toml --release`, run SO4) also
+passed on the same layout, with all 21 recorded figures within 2% of
+runs/signoff.csv.
 
 The kit's extra DRC rules (its maximal deck) are left out of the design's
 sign-off configuration by `decks.extra_rules = false`, which is what the

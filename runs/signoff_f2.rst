@@ -179,21 +179,31 @@ Notes that both runs print, and what stands behind them:
 =================
 
 ``make signoff-extra-rules NUM_CORES=4`` started at 11:55 on the same GDS.
-It runs the kit's main deck again and the maximal deck cut into six parts.
-When this record was written (12:35):
+It runs the kit's main deck again and the maximal deck cut into six parts,
+and printed::
 
-==========  =========  ===========================================
-Part        Markers    Rules
-==========  =========  ===========================================
-extra1      0          LU.a
-extra2      0          LU.d
-extra3      0          LU.d1
-extra5      0          metal, via and slot rules
-extra0      -          every other rule of the maximal deck, running
-extra4      -          LU.c and LU.c1, running
-==========  =========  ===========================================
+  PASS  drc          3 of 3 items passed, 4568 s
+  SIGNOFF PARTIAL monza_ddp (not signed off): 1 passed; not run: ...
 
-Until extra0 and extra4 end, the extra rules are not judged on F2.
+==========  =========  ===========================================  =========
+Part        Markers    Rules                                        Ended
+==========  =========  ===========================================  =========
+extra1      0          LU.a                                         12:12
+extra2      0          LU.d                                         12:19
+extra3      0          LU.d1                                        12:31
+extra5      0          metal, via and slot rules                    12:31
+extra4      0          LU.c and LU.c1                               12:57
+extra0      0          every other rule of the maximal deck         13:06
+back        0          main deck, metals and vias                   12:51
+front       0          main deck, active, poly, contacts            12:42
+wells       0          main deck, wells                             12:38
+==========  =========  ===========================================  =========
+
+The two parts that had not ended in over two and a half hours on F1 (with
+409,978 fill cells of one and two sites) ended in about an hour on F2 (with
+152,754 fill cells of up to eight sites). The kit's extra rules therefore
+pass on F2's layout too, in a run of their own; they are not part of the
+whole run's verdict, whose configuration leaves them out.
 
 6 Open points
 =============

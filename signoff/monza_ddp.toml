@@ -9,9 +9,9 @@ name = "monza_ddp"
 # The kit's extra DRC rules (its maximal deck) are left out of the design's
 # run, as the sign-off command's release run leaves them out above 10,000
 # cells. Two of their six parts (the general rules and the latch-up rules
-# LU.c and LU.c1) each ran for more than two and a half hours on this layout
-# without finishing, which keeps a whole run from ending in a working day.
-# They are run on their own by `make signoff-extra-rules`, with
+# LU.c and LU.c1) ran for more than two and a half hours on the layout of
+# run F1 without finishing, and for about an hour on that of run F2. They
+# are run on their own by `make signoff-extra-rules`, with
 # monza_ddp_extra_rules.toml; the README gives their state.
 [decks]
 extra_rules = false

@@ -30,10 +30,9 @@ The kit's extra DRC rules (its maximal deck) are left out of the design's
 sign-off configuration by `decks.extra_rules = false`, which is what the
 sign-off command's release run does above 10,000 cells: on F1 two of their
 six parts ran more than two and a half hours without finishing. They are
-run on their own by `make signoff-extra-rules`; on F2's layout four of the six
-parts (LU.a, LU.d, LU.d1, and the metal, via and slot rules) found no marker,
-and the general part and LU.c with LU.c1 had not finished when this was
-written (runs/signoff_f2.rst, section 5). The kit's
+run on their own by `make signoff-extra-rules`, which passed on F2's
+layout: all six parts and the main deck without a marker, in 4,568 s
+(runs/signoff_f2.rst, section 5). The kit's
 density rules are not part of the configuration either (`decks.density` is
 off), and the layout has no metal fill.
 
@@ -67,7 +66,7 @@ run that measured it. F2 is `make signoff` on a clean checkout (runs/runs.rst).
 | Static IR drop | <= 3% per rail | 0.059% VSS, 0.075% VDD | F2 |
 | Idle power | <= 15% of full load | 6.54% (2.693 mW idle, 41.156 mW busy) | F2 |
 | Clock tree budget | skew <= 0.971 ns, insertion <= 4.855 ns | skew 0.652 ns clk, 0.101 ns ring_clk; insertion 3.885 ns | F2 |
-| DRC (kit deck, no waiver) | clean | 0 markers of 590 rules of the main deck; extra rules: see Status | F2 |
+| DRC (kit deck, no waiver) | clean | 0 markers of 590 rules of the main deck; 0 markers of the extra rules in their own run | F2 |
 | LVS | clean | 0 opens, 0 shorts, 0 port faults; 207,814 instances, 55,278 nets, 170 ports compared | F2 |
 
 Bench, coverage (over 90% of lines and branches) and mutants come from the

@@ -47,6 +47,7 @@ C6     16          Clock tree       +0.201      0.000      +0.051     -         
 R6     16          Route, repair    +1.317      0.000      +0.031     0         0      838,068
 SO3    16          Sign-off on R6   +1.300      0.000      +0.031     -         0      838,068
 SO4    16          Release on R6    +1.300      0.000      +0.031     -         0      838,068
+L1     16          Route, repair    +1.299      0.000      +0.030     0         0      838,197
 =====  ==========  ===============  ==========  =========  =========  ========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -87,3 +88,5 @@ The records below give the cause and the decision of each run.
   that record
 * SO4: signoff_f2.rst, section 4, the release run of the sign-off command
   on the same layout, SIGNOFF PASS with the record compared
+* L1: lift_l1.rst, the clock tree and routing of F2 again with the leaf
+  lift budget lowered to 0.45 ns, to try the lift on a routed layout

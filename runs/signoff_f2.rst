@@ -211,8 +211,10 @@ whole run's verdict, whose configuration leaves them out.
 * The SRAM data outputs are the nearest item to a limit: 60.51 fF against
   64 fF at slow. The flow does not keep a separate margin on them.
 * Hold at the fast corner keeps 31 ps in both modes.
-* The leaf lift of the clock tree stage has not lifted a leaf on a layout
-  that was routed; on F2 it had nothing to do.
+* The leaf lift of the clock tree stage had nothing to do on F2. Run L1
+  (lift_l1.rst) forced it with a lower budget: 31 buffers, routed and timed
+  cleanly, but clk skew fell only from 0.652 to 0.631 ns, because it lifts
+  only nets whose loads are all register clock pins.
 * The kit's density rules are not part of the sign-off configuration
   (decks.density is off), and the layout has no metal fill.
 

@@ -75,8 +75,8 @@ workload at the typical corner.
 
 Known weaknesses, each written up in runs/signoff_f2.rst (section 6): the
 SRAM data outputs are within 6% of their load limit, hold at the fast
-corner keeps 31 ps, and the clock tree stage's leaf lift has not yet lifted
-a leaf on a routed layout.
+corner keeps 31 ps, and the clock tree stage's leaf lift reaches only
+nets whose loads are all register clock pins (run L1, runs/lift_l1.rst).
 
 ## Layout
 

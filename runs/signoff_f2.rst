@@ -221,7 +221,7 @@ whole run's verdict, whose configuration leaves them out.
 7 Run R5
 ========
 
-R5 is the fallback run of this session: a clean clone of the flow of F1
+R5 is a fallback run beside F2: a clean clone of the flow of F1
 (commit bb8fb98) with the fill of up to eight sites (the change of commit
 9128848), built with ``make gds NUM_CORES=6``. Its placement and clock tree
 repeat F1's P5 and C3 figure for figure. Routing ended at -1.339 ns of

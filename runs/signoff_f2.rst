@@ -157,7 +157,8 @@ on the same layout in the same clone and printed::
   SIGNOFF PASS monza_ddp: 30 passed; not applicable: frozen, rebuilt,
   levels, faults
 
-Its record check found all 21 figures within 2% of runs/signoff.csv. As
+Its record check, which holds the main figures to runs/signoff.csv within
+2%, passed 21 of 21 items. As
 the release bars prescribe above 10,000 cells, its drc check left out the
 kit's extra rules; the main deck ran in 1,225 s without a marker.
 

@@ -23,8 +23,8 @@ closed it spreads the pipeline region over the whole channel
 (runs/placement_p6.rst); F1, with the pipeline packed into the channel's
 east end, had missed setup by 1.385 ns. The release run of the sign-off
 command (`signoff run signoff/monza_ddp.toml --release`, run SO4) also
-passed on the same layout, with all 21 recorded figures within 2% of
-runs/signoff.csv.
+passed on the same layout; its record check, which holds the figures to
+runs/signoff.csv within 2%, passed 21 of 21 items.
 
 The kit's extra DRC rules (its maximal deck) are left out of the design's
 sign-off configuration by `decks.extra_rules = false`, which is what the

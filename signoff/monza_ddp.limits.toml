@@ -59,3 +59,10 @@ max = 8320
 [[goal]]
 figure = "bench_latency_cycles"    # column read issue to the column's first beam
 max = 113
+
+# Outline, fixed at RTL freeze: 53% starting utilization at 1.5:1
+# (die 2313.12 x 1542.24 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3567386
+max = 3567387

@@ -15,3 +15,46 @@ name = "monza_ddp"
 # monza_ddp_extra_rules.toml; the README gives their state.
 [decks]
 extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Planted faults, one for each serious finding of the design review
+# -----------------------------------------------------------------------------
+[[fault]]
+name  = "r1_steer_guard_bit"
+patch = "tests/faults/r1_steer_guard_bit.patch"
+fails = "bench:run/test=fullscale"
+
+[[fault]]
+name  = "r1_range_guard_bit"
+patch = "tests/faults/r1_range_guard_bit.patch"
+fails = "bench:run/test=fullscale"
+
+[[fault]]
+name  = "r2_ready_in_full"
+patch = "tests/faults/r2_ready_in_full.patch"
+fails = "bench:run/test=back_to_back"
+
+[[fault]]
+name  = "r3_ready_after_reset"
+patch = "tests/faults/r3_ready_after_reset.patch"
+fails = "bench:run/test=core_reset_commit"
+
+[[fault]]
+name  = "r4_ready_before_gates"
+patch = "tests/faults/r4_ready_before_gates.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name  = "s1_mask_kept_at_commit"
+patch = "tests/faults/s1_mask_kept_at_commit.patch"
+fails = "bench:run/test=ring_protocol"
+
+[[fault]]
+name  = "s2_beam_valid_unreset"
+patch = "tests/faults/s2_beam_valid_unreset.patch"
+fails = "bench:run/test=core_reset_read"
+
+[[fault]]
+name  = "s3_coefficients_unreset"
+patch = "tests/faults/s3_coefficients_unreset.patch"
+fails = "bench:run/test=core_reset_write"

@@ -9,7 +9,11 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan added the
 cases S1 to S4. Each finding is listed below with its failing case, its
 severity, the fix and the test or run that covers it. Bench runs are named by
-their plusargs (``+test=NAME``) and are described in the testbench.
+their plusargs (``+test=NAME``) and are described in the testbench. The
+findings R1 to R4 and S1 to S3 are also planted back into the design as
+faults, named in the table beside the run that catches them. The faults
+check of the sign-off command applies each one (a patch under tests/faults)
+to a copy of the project and passes only when that bench run fails there.
 
 .. list-table::
    :header-rows: 1
@@ -29,26 +33,28 @@ their plusargs (``+test=NAME``) and are described in the testbench.
      - Each CORDIC's x and y registers carry one integer bit more than its
        output word. The specification (section 2.8) bounds every point.
      - Model tests on ``fullscale_pos``, ``fullscale_neg`` and
-       ``column_equal``; bench ``fullscale``
+       ``column_equal``; bench ``fullscale`` (faults
+       ``r1_steer_guard_bit`` and ``r1_range_guard_bit``)
    * - R2
      - ``smp_ready`` stayed high after the 8,192nd sample, so a next burst
        could start and commit before the full one was read.
      - Serious
      - FULL state. ``smp_ready`` falls at the edge that accepts the last
        sample and stays low through FULL, READ and DRAIN.
-     - Bench ``back_to_back``
+     - Bench ``back_to_back`` (fault ``r2_ready_in_full``)
    * - R3
      - A burst right after a core reset missed a pending commit, because the
        request synchronizer was still refilling.
      - Serious
      - ``smp_ready`` stays low for at least three cycles after the release.
-     - Bench ``core_reset_commit``
+     - Bench ``core_reset_commit`` (fault ``r3_ready_after_reset``)
    * - R4
      - The first sample of a burst from idle met a stopped writer clock.
      - Serious
      - ``smp_ready`` is raised only while the writer and buffer gates are
        open, and the gates open on a registered ``smp_valid``.
      - Every bench burst starts from idle and is checked bit-exact
+       (fault ``r4_ready_before_gates``, caught by ``workload``)
    * - R5
      - The read step takes three cycles, not two, so the planned latency was
        one short.
@@ -114,21 +120,21 @@ their plusargs (``+test=NAME``) and are described in the testbench.
      - Serious
      - The written mask is also cleared when the synchronized acknowledge
        drops the request, so each ARM needs six writes since the last commit.
-     - Bench ``ring_protocol``
+     - Bench ``ring_protocol`` (fault ``s1_mask_kept_at_commit``)
    * - S2
      - A core reset between ``beam_meta_last`` and the last beam leaves a
        burst with first and last metadata but missing beams.
      - Minor
      - The completeness rule counts 64 valid beams after the delayed
        ``beam_meta_last``.
-     - Bench ``core_reset_read``
+     - Bench ``core_reset_read`` (fault ``s2_beam_valid_unreset``)
    * - S3
      - The active coefficients after a core reset were not defined.
      - Minor
      - The core reset clears them and COMMIT_COUNT. The controller commits
        again before the next burst.
      - Bench ``core_reset_write`` (burst after the reset against
-       ``scene_a_zero``)
+       ``scene_a_zero``; fault ``s3_coefficients_unreset``)
    * - S4
      - A core reset clears the Gray commit count in one step of several
        bits, and a ring sample at that moment can read a count that never

@@ -17,7 +17,7 @@ name = "monza_ddp"
 extra_rules = false
 
 # -----------------------------------------------------------------------------
-# Planted faults, one for each serious finding of the design review
+# Planted faults, the design review's findings R1 to R4 and S1 to S3
 # -----------------------------------------------------------------------------
 [[fault]]
 name  = "r1_steer_guard_bit"

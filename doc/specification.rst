@@ -428,12 +428,17 @@ below is fixed at RTL freeze (section 6.1).
 
 The SRAMs stand in two rows of four along the north and south core edges,
 from the west end. The north row is placed R0 and the south row MX, so that
-every pin edge faces the central channel. The writer sits at the west end of
-the channel, next to the sample pins. The read merge, the sequencer with the
-root clock gates, and the pipeline occupy the east end of the channel and the
-strip east of the SRAM rows, with the beam pins on the east edge. The ring
-node sits in the south-east corner beside the ring pins, which with the clock,
-reset and test pins are placed on the south edge east of the south SRAM row.
+every pin edge faces the central channel. The writer, the read merge and the
+pipeline (steering rotator, FFT and range corrector) share the whole channel
+between the rows, from the west core edge, where the sample pins enter, to
+the east edge, where the beam pins leave. Each bank's 32 capture registers
+and their clock gate stand in a strip six rows deep along that bank's data
+pins, just outside its keep-out, so that every SRAM output drives a short
+net. The sequencer and the root clock gates stand in a 300 x 200 um area
+north of the ``clk`` pin. The ring node and the remaining control logic are
+not held to an area and are placed beside the ring pins, which with the
+clock, reset and test pins lie on the south edge east of the south SRAM row.
+Placement guides these groups with regions during global placement only.
 
 The block grid uses Metal1 rails, horizontal Metal5 stripes across the whole
 core (they also cross the SRAMs' Metal4 supply pins) and vertical TopMetal1
@@ -465,7 +470,11 @@ Aspect, die              1.4998
 Starting utilization     53.00                    %
 =======================  =======================  =============
 
-The floorplan stage computes the outline from the netlist, and the floorplan
-check (``make check-floorplan``) holds every placed and final database to the
-utilization, the aspect ratio and the pin sides.
+The floorplan stage takes the die size and the core offset above as fixed
+settings (``FLOORPLAN_DIE_SIZE`` and ``FLOORPLAN_CORE_OFFSET``), so that a
+later netlist change moves the starting utilization and never the outline.
+The floorplan check (``make check-floorplan``) holds every placed and final
+database to this die and core to the database unit, and to the utilization,
+the aspect ratio and the pin sides. It fails on a copy of the placed
+database whose die is one site wider (``make check-floorplan-fails``).
 

@@ -58,5 +58,10 @@ export REMOVE_ABC_BUFFERS = 1
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT      = 1.5
 
+# Outline fixed at RTL freeze, in um: die width and height, and the core's
+# offset from the die edge across and upright
+export FLOORPLAN_DIE_SIZE    = 2313.12 1542.24
+export FLOORPLAN_CORE_OFFSET = 10.08 11.34
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# floorplan.tcl  Outline from scan-replaced area, rows and tracks
+# floorplan.tcl  Frozen outline, rows and tracks
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -59,27 +59,14 @@ foreach inst [$block getInsts] {
 # Outline
 # ---------------------------------------------------------------------------
 
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect      $::env(FLOORPLAN_ASPECT)
-set site_width  0.48
-set row_height  3.78
-
-# The core sits 10.08 um inside the die across (21 sites) and 11.34 um
-# upright (3 rows), both whole numbers of track pitches, so rows and cell
-# pins stay on the track grid.
-set margin_x 10.08
-set margin_y 11.34
-
-# Solve (aspect * H - 2 mx)(H - 2 my) = core area for the die height H,
-# then round the core to whole sites and rows.
-set core_needed [expr {($scan_area + $macro_area) / $utilization}]
-set b [expr {2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_needed}]
-set die_height  [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_width  [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $margin_x}]
-set die_height  [expr {$core_height + 2.0 * $margin_y}]
+# The outline was fixed at RTL freeze, so a later netlist change moves the
+# starting utilization and never the die. The core sits 10.08 um inside the
+# die across (21 sites) and 11.34 um upright (3 rows), both whole numbers of
+# track pitches, so rows and cell pins stay on the track grid.
+lassign $::env(FLOORPLAN_DIE_SIZE)    die_width  die_height
+lassign $::env(FLOORPLAN_CORE_OFFSET) margin_x   margin_y
+set core_width  [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -5,6 +5,8 @@
 # The specification's targets
 set target_utilization 53.0
 set target_aspect      1.5
+set target_die         {0 0 2313.12 1542.24}
+set target_core        {10.08 11.34 2303.04 1530.90}
 set top_layer          TopMetal1
 
 set failures 0
@@ -76,6 +78,21 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($aspect / $target_aspect - 1.0) <= 0.01}] "die aspect" \
     [format "%.4f (%.2f x %.2f um)" $aspect [um [$die dx]] [um [$die dy]]]
+
+# Outline fixed at RTL freeze, to the database unit
+proc box_um {box} {
+    return [format "%.2f %.2f %.2f %.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc same_box {box target} {
+    foreach edge {xMin yMin xMax yMax} value $target {
+        if {[$box $edge] != round($value * $::dbu)} {
+            return 0
+        }
+    }
+    return 1
+}
+result [same_box $die $target_die] "die outline" "[box_um $die] um"
+result [same_box $core $target_core] "core outline" "[box_um $core] um"
 
 set macros {}
 set macro_area 0.0

@@ -271,6 +271,88 @@ foreach inst [$block getInsts] {
 puts "SRAM tie cells placed beside their pins: $moved_ties"
 
 # ---------------------------------------------------------------------------
+# Capture registers
+# ---------------------------------------------------------------------------
+
+# Each SRAM data output drives one capture register. Inside the pipeline
+# region the placer left them up to 240 um from their pins (run F2), and the
+# longest of those nets loaded an SRAM output with 60.5 of its 64 fF. A
+# region of their own along the pins (run P12) drew the placer away from
+# F2's pipeline and cost 1.2 ns of setup in the FFT. Each register is
+# therefore moved after global placement to its pin, in the third or fourth
+# row outside the halo, with its tie cells beside it. The bank's clock gate
+# goes to the fifth row, centred on the pins. Legalization then shifts them
+# only locally.
+proc move_beside {inst x y} {
+    $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] [expr {round($y)}]
+}
+set moved_captures 0
+set moved_capture_gates 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box  [$macro getBBox]
+    set halo [$macro getHalo]
+    if {[$macro getOrient] eq "R0"} {
+        set row_y [list [expr {[$box yMin] - [$halo yMin] - 3 * $row_height}] \
+                        [expr {[$box yMin] - [$halo yMin] - 4 * $row_height}] \
+                        [expr {[$box yMin] - [$halo yMin] - 5 * $row_height}]]
+    } else {
+        set row_y [list [expr {[$box yMax] + [$halo yMax] + 2 * $row_height}] \
+                        [expr {[$box yMax] + [$halo yMax] + 3 * $row_height}] \
+                        [expr {[$box yMax] + [$halo yMax] + 4 * $row_height}]]
+    }
+    set gates {}
+    set pin_xs {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+        lappend pin_xs $x
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {$register eq $macro || ![is_register $register]} {
+                continue
+            }
+            set y [lindex $row_y [expr {[llength $pin_xs] % 2}]]
+            move_beside $register $x $y
+            incr moved_captures
+            foreach input [$register getITerms] {
+                set input_net [$input getNet]
+                if {![$input isInputSignal] || $input_net eq "NULL"} {
+                    continue
+                }
+                set driver [$input_net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set source [$driver getInst]
+                if {[$input isClocked]} {
+                    if {[[$source getMaster] getName] eq "sg13g2_slgcp_1"} {
+                        dict set gates $source 1
+                    }
+                } elseif {[string match sg13g2_tie* [[$source getMaster] getName]] && [llength [$input_net getITerms]] == 2} {
+                    move_beside $source $x [lindex $row_y 2]
+                }
+            }
+        }
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0}]
+    foreach gate [dict keys $gates] {
+        move_beside $gate $centre [lindex $row_y 2]
+        incr moved_capture_gates
+    }
+}
+puts "Capture registers moved to their SRAM pins: $moved_captures, with $moved_capture_gates clock gates"
+if {$moved_captures != 256 || $moved_capture_gates != 8} {
+    error "expected 256 capture registers and 8 capture clock gates"
+}
+
+# ---------------------------------------------------------------------------
 # Electrical repair and legalization
 # ---------------------------------------------------------------------------
 

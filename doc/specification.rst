@@ -432,13 +432,15 @@ every pin edge faces the central channel. The writer, the read merge and the
 pipeline (steering rotator, FFT and range corrector) share the whole channel
 between the rows, from the west core edge, where the sample pins enter, to
 the east edge, where the beam pins leave. Each bank's 32 capture registers
-and their clock gate stand in a strip six rows deep along that bank's data
-pins, just outside its keep-out, so that every SRAM output drives a short
-net. The sequencer and the root clock gates stand in a 300 x 200 um area
-north of the ``clk`` pin. The ring node and the remaining control logic are
-not held to an area and are placed beside the ring pins, which with the
-clock, reset and test pins lie on the south edge east of the south SRAM row.
-Placement guides these groups with regions during global placement only.
+stand beside that bank's data pins, each facing its own pin in the third or
+fourth row outside the keep-out, with the bank's capture clock gate in the
+fifth row, so that every SRAM output drives a net of about 25 um. The
+sequencer and the root clock gates stand in a 300 x 200 um area north of
+the ``clk`` pin. The ring node and the remaining control logic are not held
+to an area and are placed beside the ring pins, which with the clock, reset
+and test pins lie on the south edge east of the south SRAM row. Regions
+guide the pipeline and the clock root during global placement only, and the
+capture registers are moved to their pins after it.
 
 The block grid uses Metal1 rails, horizontal Metal5 stripes across the whole
 core (they also cross the SRAMs' Metal4 supply pins) and vertical TopMetal1

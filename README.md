@@ -92,6 +92,7 @@ nets whose loads are all register clock pins (run L1, runs/lift_l1.rst).
 | scripts/ | The project's own checks: floorplan and scan targets, scan shift, four-state, idle power, clock tree, views |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
 | doc/ | Specification, interface, design review, verification |
+| doc/integration.rst | Integration notes for the chip: views, pins, power, clocks, resets, test and layout |
 | runs/ | Run table, run records, the sign-off record and the layout picture |
 
 ## Tools

@@ -2,11 +2,12 @@
 # ---------------------------------------------------------------------------
 # scan_shift_sim.sh  Scan chain trace and shift simulation of a netlist
 # ---------------------------------------------------------------------------
-# Usage: scripts/scan_shift_sim.sh NETLIST OUTPUT_FOLDER
+# Usage: scripts/scan_shift_sim.sh NETLIST CHAIN_FILE OUTPUT_FOLDER
 set -u
 
 netlist=${1:?netlist}
-out=${2:?output folder}
+chain_file=${2:?scan chain file}
+out=${3:?output folder}
 limit=${SCAN_SHIFT_TIMEOUT:-900}
 seed=${SCAN_SHIFT_SEED:-1}
 
@@ -25,9 +26,11 @@ for tool in python3 iverilog vvp timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -f "$netlist" ] || fail "no netlist $netlist"
+[ -f "$chain_file" ] || fail "no scan chain file $chain_file"
 
-# Chains
-python3 "$here/scan_chains.py" trace "$netlist" "$out/chains.args" | tee "$out/trace.log"
+# Chains, traced and compared with the chain file. The file also gives the
+# values of the shift pins.
+python3 "$here/scan_chains.py" trace "$netlist" "$chain_file" "$out/chains.args" | tee "$out/trace.log"
 trace_status=${PIPESTATUS[0]}
 [ -s "$out/chains.args" ] || fail "chain trace stopped (status $trace_status)"
 
@@ -64,5 +67,7 @@ grep -qi -e "^error" -e "error:" "$out/sim.log" && fail "simulator reported an e
 grep -q "SCAN SHIFT FAIL" "$out/sim.log" && fail "simulation found errors"
 [ "$(grep -v -e '^\s*$' -e '\$finish called' "$out/sim.log" | tail -1)" = "SCAN SHIFT PASS" ] \
     || fail "simulation did not pass"
-[ $trace_status -eq 0 ] || fail "chain trace failed"
+grep -q "^SCAN TRACE FAIL" "$out/trace.log" && fail "chain trace failed"
+grep -q "^SCAN CHAIN FILE FAIL" "$out/trace.log" && fail "scan chain file $chain_file differs from the netlist"
+[ $trace_status -eq 0 ] || fail "chain trace stopped (status $trace_status)"
 echo "SCAN SHIFT PASS"

@@ -14,10 +14,10 @@ module scan_shift_tb;
   // Device under test
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        ring_rst_n = 1'b1;
-  logic        scan_mode = 1'b1;
-  logic        scan_en = 1'b1;
+  logic        rst_n;
+  logic        ring_rst_n;
+  logic        scan_mode;
+  logic        scan_en;
   logic [3:0]  scan_in = '0;
   wire  [3:0]  scan_out;
 
@@ -92,6 +92,16 @@ module scan_shift_tb;
     return -1;
   endfunction
 
+  // Shift pin value from the scan chain file
+  function automatic logic shift_pin(string name);
+    int value;
+    if (!$value$plusargs($sformatf("%s=%%d", name), value)) begin
+      $display("SCAN SHIFT FAIL: no +%s", name);
+      $finish;
+    end
+    return value[0];
+  endfunction
+
   int errors = 0;
 
   // A chain passes when bit i of its pattern is at scan_out in cycle N + i
@@ -145,6 +155,11 @@ module scan_shift_tb;
     int cycles;
     int value_length;
     int value_invert;
+
+    scan_mode  = shift_pin("scan_mode");
+    scan_en    = shift_pin("scan_en");
+    rst_n      = shift_pin("rst_n");
+    ring_rst_n = shift_pin("ring_rst_n");
 
     longest = 0;
 

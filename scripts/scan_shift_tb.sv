@@ -195,7 +195,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++)
         observed[chain][cycle] = scan_out[chain];
       for (int chain = 0; chain < CHAINS; chain++)
-        scan_in[chain] = (cycle < 2 * pattern_bits) ? pattern[chain][cycle] ^ invert[chain] : 1'b0;
+        scan_in[chain] = (cycle < 2 * pattern_bits) ? pattern[chain][cycle] : 1'b0;
     end
 
     // Comparison

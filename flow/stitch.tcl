@@ -375,10 +375,11 @@ puts $chain_file [string trim {
 #
 # Flop 1 of a chain loads from SCAN_IN at the rising edge of its clock and
 # flop LENGTH drives SCAN_OUT, so a chain is loaded in LENGTH shift cycles.
-# INVERTED is 1 if SCAN_OUT carries the inverse of flop LENGTH. A lockup
-# latch lies between flop AFTER and flop AFTER + 1 and adds no cycle. It is
-# open while CLOCK, the clock of flop AFTER, is low. Port timing in shift
-# is that of the shift mode constraints (monza_ddp_shift.sdc).
+# INVERTED is 1 if the path from SCAN_IN to SCAN_OUT inverts the data. A
+# lockup latch lies between flop AFTER and flop AFTER + 1 and adds no cycle.
+# It is open while CLOCK, the clock of flop AFTER, is low. Both resets are
+# active low. Port timing in shift is that of the shift mode constraints
+# (monza_ddp_shift.sdc).
 }]
 
 # Shift mode

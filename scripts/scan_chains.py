@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# scan_chains.py  Scan chain tracing and link cutting on netlists
+# scan_chains.py  Scan chain trace, chain file check and link cutting
 # ---------------------------------------------------------------------------
 
 import argparse

@@ -288,7 +288,7 @@ scan-shift-fails: $(SCAN_NETLIST)
 # The check must reject a copy of the scan chain file in which flops 600 and
 # 601 of chain 1 have changed places. The netlist is sound, so the shift
 # itself passes and the comparison alone fails.
-SCAN_SWAP = $(OWNCHECKS)/scan_swap
+SCAN_SWAP = $(OWNCHECKS)/scan_swap_$(basename $(notdir $(SCAN_NETLIST)))
 
 scan-chain-file-fails: $(SCAN_NETLIST)
 	@test -f $(SCAN_CHAIN_FILE) || { echo "SCAN SHIFT FAIL: no scan chain file $(SCAN_CHAIN_FILE)"; exit 1; }

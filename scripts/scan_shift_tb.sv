@@ -14,10 +14,10 @@ module scan_shift_tb;
   // Device under test
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        ring_rst_n = 1'b1;
-  logic        scan_mode = 1'b1;
-  logic        scan_en = 1'b1;
+  logic        rst_n;
+  logic        ring_rst_n;
+  logic        scan_mode;
+  logic        scan_en;
   logic [3:0]  scan_in = '0;
   wire  [3:0]  scan_out;
 
@@ -92,6 +92,16 @@ module scan_shift_tb;
     return -1;
   endfunction
 
+  // Shift pin value from the scan chain file
+  function automatic logic shift_pin(string name);
+    int value;
+    if (!$value$plusargs($sformatf("%s=%%d", name), value)) begin
+      $display("SCAN SHIFT FAIL: no +%s", name);
+      $finish;
+    end
+    return value[0];
+  endfunction
+
   int errors = 0;
 
   // A chain passes when bit i of its pattern is at scan_out in cycle N + i
@@ -146,6 +156,11 @@ module scan_shift_tb;
     int value_length;
     int value_invert;
 
+    scan_mode  = shift_pin("scan_mode");
+    scan_en    = shift_pin("scan_en");
+    rst_n      = shift_pin("rst_n");
+    ring_rst_n = shift_pin("ring_rst_n");
+
     longest = 0;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -180,7 +195,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++)
         observed[chain][cycle] = scan_out[chain];
       for (int chain = 0; chain < CHAINS; chain++)
-        scan_in[chain] = (cycle < 2 * pattern_bits) ? pattern[chain][cycle] ^ invert[chain] : 1'b0;
+        scan_in[chain] = (cycle < 2 * pattern_bits) ? pattern[chain][cycle] : 1'b0;
     end
 
     // Comparison

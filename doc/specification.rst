@@ -433,8 +433,9 @@ pipeline (steering rotator, FFT and range corrector) share the whole channel
 between the rows, from the west core edge, where the sample pins enter, to
 the east edge, where the beam pins leave. Each bank's 32 capture registers
 stand beside that bank's data pins, each facing its own pin in the third or
-fourth row outside the keep-out, with the bank's capture clock gate in the
-fifth row, so that every SRAM output drives a net of about 25 um. The
+fourth row outside the keep-out, so that every SRAM output drives a net of
+about 25 um. The bank's capture clock gate stays in the channel, near the
+buffer's clock tree. The
 sequencer and the root clock gates stand in a 300 x 200 um area north of
 the ``clk`` pin. The ring node and the remaining control logic are not held
 to an area and are placed beside the ring pins, which with the clock, reset

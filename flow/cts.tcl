@@ -179,8 +179,10 @@ estimate_parasitics -placement
 # earliest register lies more than lift_budget_ns before the clock's latest
 # register gets buffers between its driver and its registers: first a
 # sg13g2_buf_4 that drives the registers, then sg13g2_buf_2 ahead of it,
-# one a round, until the leaf is within the budget. A leaf whose own
-# latest register would come too near the clock's latest is left alone.
+# one a round, until the leaf is within the budget. Where the driver also
+# feeds other tree buffers, only the register pins move behind the new
+# buffer. A leaf whose own latest register would come too near the clock's
+# latest is left alone.
 # The budget keeps a margin for the step from estimated to extracted
 # parasitics. SRAM clock pins are no registers here; they stay early.
 set lift_budget_ns 0.75
@@ -242,6 +244,29 @@ proc lift_candidate {net} {
     return 1
 }
 
+# The register clock pins of a leaf net driven by a buffer that also drives
+# other tree cells, and no port
+proc mixed_leaf_registers {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return {}
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        return {}
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isClocked] && ![$master isBlock] && ![clock_gate_master $master]} {
+            lappend registers $iterm
+        }
+    }
+    return $registers
+}
+
 proc lift_early_leaves {clock_name budget step rounds} {
     set block [ord::get_db_block]
     set added 0
@@ -259,6 +284,17 @@ proc lift_early_leaves {clock_name budget step rounds} {
             }
             set net [$block findNet $name]
             if {![lift_candidate $net]} {
+                set registers [mixed_leaf_registers $net]
+                if {[llength $registers] == 0} {
+                    continue
+                }
+                set pins {}
+                foreach iterm $registers {
+                    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+                insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
+                    -buffer_name lift_${clock_name}_ -net_name lift_${clock_name}_net_
+                incr lifted
                 continue
             }
             set driver [[driver_of $net] getInst]
@@ -269,8 +305,13 @@ proc lift_early_leaves {clock_name budget step rounds} {
                 set target $net
                 set cell sg13g2_buf_4
             }
-            insert_buffer -net [$target getName] -buffer_cell $cell \
-                -buffer_name lift_${clock_name}_ -net_name lift_${clock_name}_net_
+            if {$target eq $net || [sink_count $target] == 1} {
+                insert_buffer -net [$target getName] -buffer_cell $cell \
+                    -buffer_name lift_${clock_name}_ -net_name lift_${clock_name}_net_
+            } else {
+                insert_buffer -load_pins [get_pins "[$driver getName]/A"] -buffer_cell $cell \
+                    -buffer_name lift_${clock_name}_ -net_name lift_${clock_name}_net_
+            }
             incr lifted
         }
         foreach net [$block getNets] {

@@ -280,14 +280,15 @@ puts "SRAM tie cells placed beside their pins: $moved_ties"
 # region of their own along the pins (run P12) drew the placer away from
 # F2's pipeline and cost 1.2 ns of setup in the FFT. Each register is
 # therefore moved after global placement to its pin, in the third or fourth
-# row outside the halo, with its tie cells beside it. The bank's clock gate
-# goes to the fifth row, centred on the pins. Legalization then shifts them
-# only locally.
+# row outside the halo, with its tie cells beside it in the fifth row.
+# Legalization then shifts them only locally. The bank's capture clock gate
+# stays where the placer put it, near the buffer's clock tree: moved to the
+# pins as well (run P13), the east banks' gates were reached 0.55 ns later
+# than in F2, and the register arrivals spread over 0.99 ns.
 proc move_beside {inst x y} {
     $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] [expr {round($y)}]
 }
 set moved_captures 0
-set moved_capture_gates 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -303,7 +304,6 @@ foreach macro [$block getInsts] {
                         [expr {[$box yMax] + [$halo yMax] + 3 * $row_height}] \
                         [expr {[$box yMax] + [$halo yMax] + 4 * $row_height}]]
     }
-    set gates {}
     set pin_xs {}
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
@@ -331,25 +331,16 @@ foreach macro [$block getInsts] {
                     continue
                 }
                 set source [$driver getInst]
-                if {[$input isClocked]} {
-                    if {[[$source getMaster] getName] eq "sg13g2_slgcp_1"} {
-                        dict set gates $source 1
-                    }
-                } elseif {[string match sg13g2_tie* [[$source getMaster] getName]] && [llength [$input_net getITerms]] == 2} {
+                if {[string match sg13g2_tie* [[$source getMaster] getName]] && [llength [$input_net getITerms]] == 2} {
                     move_beside $source $x [lindex $row_y 2]
                 }
             }
         }
     }
-    set centre [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0}]
-    foreach gate [dict keys $gates] {
-        move_beside $gate $centre [lindex $row_y 2]
-        incr moved_capture_gates
-    }
 }
-puts "Capture registers moved to their SRAM pins: $moved_captures, with $moved_capture_gates clock gates"
-if {$moved_captures != 256 || $moved_capture_gates != 8} {
-    error "expected 256 capture registers and 8 capture clock gates"
+puts "Capture registers moved to their SRAM pins: $moved_captures"
+if {$moved_captures != 256} {
+    error "expected 256 capture registers"
 }
 
 # ---------------------------------------------------------------------------

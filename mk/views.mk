@@ -5,7 +5,7 @@
 # The default goal stays the top Makefile's, wherever this file is included.
 VIEWS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: views views-check views-check-fails
+.PHONY: views views-check views-check-fails views-check-sdc-fails views-release
 
 VIEWS_DIR      = $(BUILD_DIR)/views
 VIEWS_WORK     = $(BUILD_DIR)/views_work
@@ -26,12 +26,17 @@ export VIEWS_RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 # Views
 # ---------------------------------------------------------------------------
 
-# One OpenROAD session, for the layout or for one corner
+# The commit of the checkout, which the README and the hand-off
+# constraints name
+VIEWS_COMMIT = $(shell git rev-parse HEAD 2>/dev/null)$(if $(shell git status --porcelain 2>/dev/null), with local changes)
+
+# One OpenROAD session: the layout, one mode's constraints or one corner's
+# model
 VIEWS_LOG = $(BUILD_DIR)/logs/views
 define run_views_session
-	VIEWS_CORNER=$(filter-out layout,$(1)) $(TIMED) $(VIEWS_OPENROAD) scripts/write_views.tcl > $(VIEWS_LOG)_$(1).log 2>&1 \
+	VIEWS_SESSION=$(1) VIEWS_COMMIT='$(VIEWS_COMMIT)' $(TIMED) $(VIEWS_OPENROAD) scripts/write_views.tcl > $(VIEWS_LOG)_$(1).log 2>&1 \
 		|| { tail -30 $(VIEWS_LOG)_$(1).log; exit 1; }
-	@grep -E '^(Cut layer|Corner|Wrote)' $(VIEWS_LOG)_$(1).log
+	@grep -E '^(Cut layer|Reference|Corner|Wrote)' $(VIEWS_LOG)_$(1).log
 endef
 
 # The timing models are written from the functional constraints without
@@ -45,11 +50,18 @@ views:
 	  grep -v '^set_driving_cell ' constraints/$(DESIGN_NAME)_func.sdc; } > $(VIEWS_SDC)
 	test $$(diff constraints/$(DESIGN_NAME)_func.sdc $(VIEWS_SDC) | grep -c '^<') -eq 1
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN_NAME).gds
-	cp constraints/$(DESIGN_NAME)_func.sdc constraints/$(DESIGN_NAME)_shift.sdc $(VIEWS_DIR)/
 	$(call run_views_session,layout)
+	$(call run_views_session,func)
+	$(call run_views_session,shift)
 	$(call run_views_session,slow)
 	$(call run_views_session,fast)
-	printf '%s\n' "$$VIEWS_README" > $(VIEWS_DIR)/README.txt
+	{ printf '%s\n' "$$VIEWS_README"; \
+	  echo; \
+	  echo 'The port budgets of the hand-off constraints count from these pins.'; \
+	  echo; \
+	  echo 'Mode   Clock      Reference pin'; \
+	  grep -h '^Reference' $(VIEWS_LOG)_func.log $(VIEWS_LOG)_shift.log | awk '{ printf "%-6s %-10s %s\n", $$2, $$3, $$4 }'; \
+	} > $(VIEWS_DIR)/README.txt
 	@ls -l $(VIEWS_DIR)
 
 # ---------------------------------------------------------------------------
@@ -60,7 +72,7 @@ define VIEWS_README
 $(DESIGN_NAME) hand-off views
 
 The views were written by make views from $(notdir $(VIEWS_DATABASE)) and
-$(notdir $(VIEWS_GDS)) of commit $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain 2>/dev/null),$(space)with local changes).
+$(notdir $(VIEWS_GDS)) at commit $(VIEWS_COMMIT).
 
 File                      Contents
 $(DESIGN_NAME).gds             layout, a copy of $(notdir $(VIEWS_GDS))
@@ -69,14 +81,40 @@ $(DESIGN_NAME).v               scan-inserted netlist without fill cells
 $(DESIGN_NAME).pg.v            the same netlist with supply ports and connections
 $(DESIGN_NAME).spef            parasitics by extract_parasitics with the platform's
                           extraction rules and the technology LEF's via resistances
-$(DESIGN_NAME)_slow.lib        timing model at the slow corner, wire capacitance x 1.12
-$(DESIGN_NAME)_fast.lib        timing model at the fast corner, wire capacitance x 0.88
-$(DESIGN_NAME)_func.sdc        functional mode constraints
-$(DESIGN_NAME)_shift.sdc       scan shift mode constraints
+$(DESIGN_NAME)_slow.spef       the same parasitics, wire capacitance x 1.12 (slow corner)
+$(DESIGN_NAME)_fast.spef       the same parasitics, wire capacitance x 0.88 (fast corner)
+$(DESIGN_NAME)_slow.lib        timing model at the slow corner
+$(DESIGN_NAME)_fast.lib        timing model at the fast corner
+$(DESIGN_NAME)_func.sdc        functional mode constraints for hand-off
+$(DESIGN_NAME)_shift.sdc       scan shift mode constraints for hand-off
+
+The two SDC files are the hand-off constraints. They are plain SDC, written
+by the timer from the project's constraints/$(DESIGN_NAME)_func.sdc and
+constraints/$(DESIGN_NAME)_shift.sdc, and need no other file. The project's
+files are not part of the views, because they source the sign-off command's
+helper /opt/signoff/sdc.tcl for at_mean_arrival, which places each port
+budget against the mean clock arrival of the layout. In the hand-off files
+every port budget counts instead from the clock pin of the one register of
+its clock that lies nearest the mean arrival at the slow, typical and fast
+corners together, as at_mean_arrival picks it with the three corners
+loaded. Sign-off picks a register at each corner on its own, so the port
+paths of the two can differ by that register's offset from a corner's
+mean, which make views-check prints. The files also hold propagated clocks
+and state on-chip variation. A timer must have its recovery, removal and
+clock gating checks enabled to time what sign-off times.
+
+make views-check reads the netlist, the corner SPEF, the kit's and the
+SRAM's Liberty and the two hand-off files into OpenSTA alone, without the
+helper, and times both modes at the slow and fast corners. It fails on a
+command outside SDC, on any warning of the timer (a pin not found, for
+example) and on a worst setup or hold slack more than 25 ps from that of
+sign-off on the same layout. The 25 ps cover the offset of the reference
+register from the mean, 18 ps at most on run F2's layout, because the
+netlist, the parasitics and every other constraint are those of sign-off.
 
 Each timing model was written by write_timing_model in an OpenROAD session
 of its own, with only that corner's Liberty loaded, with propagated clocks
-and the SPEF above read, from the functional constraints without
+and that corner's SPEF, from the project's functional constraints without
 set_driving_cell. The models hold the functional mode, in which scan_mode
 and scan_en are held low, so these two and scan_in have no arcs. The
 resets have setup arcs from their one-period bound and no hold arcs. The
@@ -84,23 +122,24 @@ supplies appear in the models as plain input pins.
 
 Slow corner Liberty: $(notdir $(SLOW_LIB_FILES))
 Fast corner Liberty: $(notdir $(FAST_LIB_FILES))
-
-Both constraint files source /opt/signoff/sdc.tcl for at_mean_arrival,
-which places port budgets against the mean clock arrival of the layout.
 endef
-space := $(subst ,, )
 export VIEWS_README
 
 # ---------------------------------------------------------------------------
 # Agreement check
 # ---------------------------------------------------------------------------
 
+VIEWS_STA      = $(FLOW_HOME)/../tools/install/OpenROAD/bin/sta
+VIEWS_SIGNOFF ?= build/signoff/$(DESIGN_NAME)/report.json
+
 VIEWS_CHECK = $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -python -exit scripts/check_views.py \
 	--database $(VIEWS_DATABASE) --design $(DESIGN_NAME) --constraints constraints \
-	--corner-liberty slow=$(firstword $(SLOW_LIB_FILES)) --corner-liberty fast=$(firstword $(FAST_LIB_FILES))
+	--corner-liberty slow=$(firstword $(SLOW_LIB_FILES)) --corner-liberty fast=$(firstword $(FAST_LIB_FILES)) \
+	--timing-liberty 'slow=$(SLOW_LIB_FILES)' --timing-liberty 'fast=$(FAST_LIB_FILES)' \
+	--sta $(VIEWS_STA) --signoff-report $(VIEWS_SIGNOFF)
 
 views-check:
-	$(TIMED) $(VIEWS_CHECK) --views $(VIEWS_DIR)
+	$(TIMED) $(VIEWS_CHECK) --views $(VIEWS_DIR) --logs $(VIEWS_WORK)/check
 
 # The check must reject a copy of the views with one LEF pin removed, one
 # without the fast model, and one whose fast model was written with both
@@ -114,7 +153,7 @@ define views_bad_copy
 endef
 
 define views_check_rejects
-	! $(VIEWS_CHECK) --views $(VIEWS_BAD)/$(1) > $(VIEWS_BAD)/$(1).log 2>&1
+	! $(VIEWS_CHECK) --views $(VIEWS_BAD)/$(1) --logs $(VIEWS_BAD)/$(1)_timing > $(VIEWS_BAD)/$(1).log 2>&1
 	grep -E '^FAIL|^VIEWS' $(VIEWS_BAD)/$(1).log
 	grep -q '^FAIL  $(2)' $(VIEWS_BAD)/$(1).log
 endef
@@ -145,5 +184,90 @@ views-check-fails:
 		|| { tail -30 $(VIEWS_BAD)/two_corners_model.log; exit 1; }
 	$(call views_check_rejects,two_corners,clock-to-output scaling)
 	@echo "Views check rejected all three bad copies"
+
+# The check must also reject a copy whose functional constraints source the
+# sign-off command's helper, one whose shift constraints place the clk
+# budgets with its at_mean_arrival again, one whose functional constraints
+# name reference pins that the netlist lacks, and one whose functional
+# request synchronizer bound matches no pin, which the timer only warns of.
+views-check-sdc-fails:
+	@test -f $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc -a -f $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc || { echo "VIEWS FAIL: no views in $(VIEWS_DIR)"; exit 1; }
+	$(call views_bad_copy,sourced)
+	rm $(VIEWS_BAD)/sourced/$(DESIGN_NAME)_func.sdc
+	sed '0,/^current_design /s,^current_design ,source /opt/signoff/sdc.tcl\n&,' \
+		$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(VIEWS_BAD)/sourced/$(DESIGN_NAME)_func.sdc
+	test $$(grep -c '^source ' $(VIEWS_BAD)/sourced/$(DESIGN_NAME)_func.sdc) -eq 1
+	$(call views_check_rejects,sourced,func constraints .*source)
+	$(call views_bad_copy,helper)
+	rm $(VIEWS_BAD)/helper/$(DESIGN_NAME)_shift.sdc
+	sed 's/-clock \[get_clocks {clk}\] \(.*\)-reference_pin \[get_pins {[^}]*}\]/{*}[at_mean_arrival clk] \1/' \
+		$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc > $(VIEWS_BAD)/helper/$(DESIGN_NAME)_shift.sdc
+	test $$(grep -c 'at_mean_arrival clk' $(VIEWS_BAD)/helper/$(DESIGN_NAME)_shift.sdc) -gt 0
+	$(call views_check_rejects,helper,shift constraints .*at_mean_arrival)
+	$(call views_bad_copy,unresolved)
+	rm $(VIEWS_BAD)/unresolved/$(DESIGN_NAME)_func.sdc
+	sed 's/\(-reference_pin \[get_pins {[^}]*\)\/CLK}\]/\1_renamed\/CLK}]/' \
+		$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(VIEWS_BAD)/unresolved/$(DESIGN_NAME)_func.sdc
+	test $$(grep -c '_renamed/CLK' $(VIEWS_BAD)/unresolved/$(DESIGN_NAME)_func.sdc) -gt 0
+	$(call views_check_rejects,unresolved,func slow bare timing .*not found)
+	$(call views_bad_copy,unmatched)
+	rm $(VIEWS_BAD)/unmatched/$(DESIGN_NAME)_func.sdc
+	sed 's/u_request_sync\.first_stage\([^/]*\/D}\)/u_request_sync.renamed_stage\1/' \
+		$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(VIEWS_BAD)/unmatched/$(DESIGN_NAME)_func.sdc
+	test $$(grep -c 'renamed_stage' $(VIEWS_BAD)/unmatched/$(DESIGN_NAME)_func.sdc) -eq 2
+	$(call views_check_rejects,unmatched,func fast bare timing .*Warning.*not found)
+	@echo "Views check rejected all four bad constraint copies"
+
+# ---------------------------------------------------------------------------
+# Release views
+# ---------------------------------------------------------------------------
+
+# The abstract and the timing models are committed in views/ at the root,
+# where the sign-off check rebuilt holds them equal to those of the build.
+# Only views written from a clean checkout are released.
+RELEASE_DIR   = views
+RELEASE_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib
+
+views-release:
+	@for file in $(RELEASE_FILES) README.txt; do \
+	    test -s $(VIEWS_DIR)/$$file || { echo "VIEWS RELEASE FAIL: no $(VIEWS_DIR)/$$file"; exit 1; }; \
+	done
+	@commit=$$(sed -n 's/.* at commit \([0-9a-f]\{40\}\)\.$$/\1/p' $(VIEWS_DIR)/README.txt); \
+	test -n "$$commit" || { echo "VIEWS RELEASE FAIL: $(VIEWS_DIR)/README.txt names no clean commit"; exit 1; }; \
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && \
+	cp $(addprefix $(VIEWS_DIR)/,$(RELEASE_FILES)) $(RELEASE_DIR)/ && \
+	printf '%s\n' "$$VIEWS_RELEASE_README" | sed "s/@COMMIT@/$$commit/" > $(RELEASE_DIR)/README.rst && \
+	! grep -n '@' $(RELEASE_DIR)/README.rst && \
+	echo "Released $(RELEASE_FILES) of commit $$commit into $(RELEASE_DIR)"
+
+define VIEWS_RELEASE_README
+Release views
+=============
+
+The files in this folder are the abstract and the timing models by which a
+chip team places and times the $(DESIGN_NAME) block. They were written by
+make views from the final layout of commit @COMMIT@
+and copied here by make views-release, and are not edited by hand. The
+sign-off check rebuilt holds them equal to the views of every build, with
+Liberty figures within 1% or 0.5 ps.
+
+The table lists the files.
+
+=======================  ====================================================
+File                     Contents
+=======================  ====================================================
+$(DESIGN_NAME).lef            abstract with every pin and the blockages of the
+                         metal layers that the block uses
+$(DESIGN_NAME)_slow.lib       functional timing model at the slow corner
+                         (1.08 V, 125 C), wire capacitance x 1.12
+$(DESIGN_NAME)_fast.lib       functional timing model at the fast corner
+                         (1.32 V, -40 C), wire capacitance x 0.88
+=======================  ====================================================
+
+The netlists, the parasitics, the hand-off constraints and the layout are
+written beside them in build/$(DESIGN_NAME)/views, whose README.txt
+describes each file.
+endef
+export VIEWS_RELEASE_README
 
 .DEFAULT_GOAL := $(VIEWS_DEFAULT_GOAL)

@@ -5,11 +5,18 @@
 # Runs inside OpenROAD's Python (openroad -python), which provides odb for
 # the final database:
 #   openroad -no_init -python -exit scripts/check_views.py \
-#       --views DIR --database 6_final.odb --design monza_ddp --constraints constraints
+#       --views DIR --database 6_final.odb --design monza_ddp --constraints constraints \
+#       --sta sta --signoff-report report.json --timing-liberty slow="A.lib B.lib" ...
 
 import argparse
+import hashlib
+import json
+import os
 import re
+import subprocess
 import sys
+import tempfile
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout",
@@ -17,6 +24,34 @@ DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout",
 CLOCK_TO_OUTPUT = {"rising_edge", "falling_edge"}
 SETUP_TYPES     = ("setup_", "recovery_")
 HOLD_TYPES      = ("hold_", "removal_")
+RC_SCALES       = {"slow": 1.12, "fast": 0.88}
+
+# The hand-off constraints name one reference register a clock for every
+# corner, while sign-off picks the register nearest the mean arrival at
+# each corner anew. Port paths therefore move by the hand-off register's
+# offset from a corner's mean, which was 18 ps at most on run F2's layout
+# (clk at the slow corner). Netlist, parasitics and every other constraint
+# are the same as in sign-off, so worst slacks must agree within 25 ps, and
+# a larger gap is an error in the views.
+SLACK_TOLERANCE = 0.025
+
+# Commands of SDC 2.1 and the Tcl words that SDC allows
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design",
+    "current_instance", "get_cells", "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs",
+    "get_nets", "get_pins", "get_ports", "create_clock", "create_generated_clock", "group_path",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense",
+    "set_clock_transition", "set_clock_uncertainty", "set_data_check", "set_disable_timing",
+    "set_false_path", "set_ideal_latency", "set_ideal_network", "set_ideal_transition",
+    "set_input_delay", "set_max_delay", "set_max_time_borrow", "set_min_delay",
+    "set_multicycle_path", "set_output_delay", "set_propagated_clock", "set_case_analysis",
+    "set_drive", "set_driving_cell", "set_fanout_load", "set_input_transition", "set_load",
+    "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area", "set_max_capacitance",
+    "set_max_fanout", "set_max_transition", "set_min_capacitance", "set_operating_conditions",
+    "set_port_fanout_number", "set_resistance", "set_timing_derate", "set_units",
+    "set_hierarchy_separator", "set_wire_load_min_block_size", "set_wire_load_mode",
+    "set_wire_load_model", "set_wire_load_selection_group", "set", "list", "expr",
+}
 
 failures = []
 
@@ -314,6 +349,107 @@ def read_database(path):
 
 
 # ---------------------------------------------------------------------------
+# Hand-off constraints
+# ---------------------------------------------------------------------------
+
+def read_sdc_commands(path):
+    commands = []
+    pending, start = "", 0
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            line = line.rstrip("\n")
+            if not pending and (not line.strip() or line.lstrip().startswith("#")):
+                continue
+            if not pending:
+                start = number
+            if line.endswith("\\"):
+                pending += line[:-1] + " "
+                continue
+            commands.append((start, pending + line))
+            pending = ""
+    if pending:
+        commands.append((start, pending))
+    return commands
+
+
+def sdc_view(path):
+    commands = read_sdc_commands(path)
+    foreign = []
+    references = {}
+    for number, command in commands:
+        # Names in braces may hold brackets of their own.
+        bare = re.sub(r"\{[^{}]*\}", "{}", command)
+        for part in bare.split(";"):
+            words = part.split()
+            if not words or words[0].startswith("#"):
+                continue
+            for word in [words[0]] + re.findall(r"\[\s*([^\s\[\]]+)", part):
+                if word not in SDC_COMMANDS:
+                    foreign.append(f"{word} (line {number})")
+        if re.match(r"\s*set_(input|output)_delay\b", command) and "-reference_pin" in command:
+            clock = re.search(r"-clock\s+\[get_clocks\s+\{?([^\s{}\]]+)", command)
+            pin = re.search(r"-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]", command)
+            if clock and pin:
+                references.setdefault(clock.group(1), set()).add(pin.group(1))
+            else:
+                foreign.append(f"unread reference (line {number})")
+    return len(commands), foreign, references
+
+
+# ---------------------------------------------------------------------------
+# Timing in a bare timer
+# ---------------------------------------------------------------------------
+
+def time_views(sta, views, design, mode, corner, libraries, references, logs):
+    environment = dict(os.environ, DESIGN_NAME=design, VIEWS_DIR=str(views), VIEWS_MODE=mode,
+                       VIEWS_CORNER=corner, VIEWS_LIBERTY=libraries,
+                       VIEWS_REFERENCES=" ".join(f"{clock} {{{pin}}}" for clock, pin in references))
+    script = Path(__file__).with_name("time_views.tcl")
+    log = logs / f"time_{mode}_{corner}.log"
+    try:
+        run = subprocess.run([sta, "-no_init", "-no_splash", "-exit", str(script)], env=environment,
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1800)
+        output, status = run.stdout, run.returncode
+    except (OSError, subprocess.TimeoutExpired) as error:
+        output, status = f"Error: {error}\n", 1
+    log.write_text(output)
+
+    found = {"status": status, "log": log, "problems": [], "arrivals": {}}
+    section = None
+    for line in output.splitlines():
+        words = line.split()
+        if re.match(r"^(Warning|Error)\b", line):
+            found["problems"].append(line.strip())
+        elif line == "Constraints begin":
+            section = "constraints"
+        elif line == "Constraints end":
+            section = "setup"
+        elif words[:1] == ["Slack"] and len(words) == 7:
+            found["setup"], found["hold"] = float(words[4]), float(words[6])
+            section = None
+        elif words[:1] == ["Reference"] and len(words) == 6:
+            found["arrivals"][words[3]] = float(words[5])
+        elif section == "setup" and line.strip():
+            found["problems"].append(f"check_setup: {line.strip()}")
+    if section is not None and "setup" not in found:
+        found["problems"].append("stopped before the slacks")
+    return found
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_figure(figures, pattern):
+    keys = [key for key in figures if re.fullmatch(pattern, key)]
+    return (keys[0], figures[keys[0]]) if len(keys) == 1 else (None, None)
+
+
+# ---------------------------------------------------------------------------
 # Comparisons
 # ---------------------------------------------------------------------------
 
@@ -348,6 +484,12 @@ def main():
     parser.add_argument("--constraints", required=True, type=Path)
     parser.add_argument("--corner-liberty", action="append", default=[], metavar="CORNER=FILE",
                         help="the standard cell Liberty of a corner, for its nominal conditions")
+    parser.add_argument("--timing-liberty", action="append", default=[], metavar="CORNER=FILES",
+                        help="every Liberty that the netlist needs at a corner, separated by spaces")
+    parser.add_argument("--sta", required=True, help="the bare timer")
+    parser.add_argument("--signoff-report", required=True, type=Path,
+                        help="report.json of the sign-off command on the same layout")
+    parser.add_argument("--logs", type=Path, help="folder for the timer's logs")
     arguments = parser.parse_args()
     design = arguments.design
     views = arguments.views
@@ -360,7 +502,7 @@ def main():
     files = {
         "lef": f"{design}.lef", "gds": f"{design}.gds",
         "netlist": f"{design}.v", "pg_netlist": f"{design}.pg.v",
-        "spef": f"{design}.spef",
+        "spef": f"{design}.spef", "slow_spef": f"{design}_slow.spef", "fast_spef": f"{design}_fast.spef",
         "slow": f"{design}_slow.lib", "fast": f"{design}_fast.lib",
         "func_sdc": f"{design}_func.sdc", "shift_sdc": f"{design}_shift.sdc",
         "readme": "README.txt",
@@ -460,11 +602,51 @@ def main():
     result(readable("gds") and gds_has_structure(paths["gds"], design), "GDS top structure",
            f"structure {design}" if readable("gds") else f"no file {paths['gds']}")
 
+    # Corner copies differ from the nominal parasitics in the capacitance unit alone.
+    copies = [corner for corner in RC_SCALES if readable(f"{corner}_spef")]
+    if readable("spef") and copies:
+        files_open = [open(paths["spef"])] + [open(paths[f"{corner}_spef"]) for corner in copies]
+        units, differing, lines = {}, {corner: 0 for corner in copies}, 0
+        for row in zip(*files_open):
+            lines += 1
+            match = re.match(r"^\*C_UNIT\s+(\S+)", row[0])
+            for corner, line in zip(copies, row[1:]):
+                if match and line.startswith("*C_UNIT"):
+                    units[corner] = float(line.split()[1]) / float(match.group(1))
+                elif line != row[0]:
+                    differing[corner] += 1
+        lengths = [sum(1 for _ in file) for file in files_open]
+        for file in files_open:
+            file.close()
+        for corner, extra in zip(copies, lengths[1:]):
+            scale = units.get(corner)
+            same = scale is not None and abs(scale - RC_SCALES[corner]) < 1e-9 and \
+                differing[corner] == 0 and extra == 0 and lengths[0] == 0
+            result(same, f"{corner} SPEF", f"capacitance x {scale if scale is not None else '?'} "
+                   f"(x {RC_SCALES[corner]} expected), {differing[corner]} other lines differ "
+                   f"of {lines}" + (", lengths differ" if extra or lengths[0] else ""))
+    for corner in RC_SCALES:
+        if corner not in copies:
+            result(False, f"{corner} SPEF", f"no file {paths[f'{corner}_spef']}")
+
+    references = {}
     for mode in ("func", "shift"):
-        source = arguments.constraints / f"{design}_{mode}.sdc"
-        copy = paths[f"{mode}_sdc"]
-        same = readable(f"{mode}_sdc") and source.is_file() and source.read_bytes() == copy.read_bytes()
-        result(same, f"{mode} constraints", f"copy of {source}" if same else f"differs from {source}")
+        if not readable(f"{mode}_sdc"):
+            result(False, f"{mode} constraints", f"no file {paths[f'{mode}_sdc']}")
+            continue
+        count, foreign, found = sdc_view(paths[f"{mode}_sdc"])
+        doubled = {clock: pins for clock, pins in found.items() if len(pins) != 1}
+        references[mode] = sorted((clock, next(iter(pins))) for clock, pins in found.items() if len(pins) == 1)
+        details = []
+        if foreign:
+            details.append(f"commands outside SDC: {short_list(foreign, 6)}")
+        if doubled:
+            details.append("more than one reference for " + " ".join(sorted(doubled)))
+        if not found:
+            details.append("no port budget with a reference pin")
+        result(not details, f"{mode} constraints", "; ".join(details) or
+               f"plain SDC, {count} commands; " + ", ".join(
+                   f"{clock} from {pin}" for clock, pin in references[mode]))
 
     if readable("readme"):
         text = paths["readme"].read_text()
@@ -564,6 +746,59 @@ def main():
                f"{len(scaling)} arcs, fast/slow {min(scaling.values()):.2f} to {max(scaling.values()):.2f}, "
                f"clock trees {' '.join(f'{clock} {ratio:.2f}' for clock, ratio in sorted(tree.items()))}"
                if scaling else "no clock-to-output arcs to compare")
+
+    # -----------------------------------------------------------------------
+    # Hand-off constraints timed against sign-off
+    # -----------------------------------------------------------------------
+
+    figures = {}
+    if not arguments.signoff_report.is_file():
+        result(False, "sign-off report", f"no file {arguments.signoff_report}")
+    else:
+        report = guarded("sign-off report", lambda: json.loads(arguments.signoff_report.read_text()))
+        if report is not None:
+            inputs = report.get("inputs", {})
+            stale = []
+            if sha256(arguments.database) not in inputs.values():
+                stale.append(f"{arguments.database.name} is not the layout it judged")
+            for mode in ("func", "shift"):
+                source = arguments.constraints / f"{design}_{mode}.sdc"
+                digests = [digest for key, digest in inputs.items() if Path(key).name == source.name]
+                if not source.is_file() or digests != [sha256(source)]:
+                    stale.append(f"{source} is not the file it read")
+            figures = report.get("figures", {})
+            result(not stale, "sign-off report", "; ".join(stale) or
+                   f"{arguments.signoff_report}, same layout and constraints")
+
+    libraries = dict(entry.split("=", 1) for entry in arguments.timing_liberty)
+    logs = arguments.logs or Path(tempfile.mkdtemp(prefix="views_timing_"))
+    logs.mkdir(parents=True, exist_ok=True)
+    runs = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        timings = {(mode, corner): pool.submit(time_views, arguments.sta, views, design, mode, corner,
+                                               libraries.get(corner, ""), references.get(mode, []), logs)
+                   for mode, corner in runs}
+    for (mode, corner), future in timings.items():
+        timing = future.result()
+        problems = timing["problems"] + ([f"exit status {timing['status']}"] if timing["status"] else [])
+        result(not problems and "setup" in timing, f"{mode} {corner} bare timing",
+               f"{'; '.join(problems[:4])}{' and more' if len(problems) > 4 else ''} ({timing['log']})"
+               if problems else f"no warning, check_setup clean ({timing['log']})")
+        if "setup" not in timing:
+            continue
+        for side in ("setup", "hold"):
+            key, figure = signoff_figure(figures, rf"{side}_slack_{mode}_{corner}_[^_]+_[^_]+_ns")
+            if figure is None:
+                result(False, f"{mode} {corner} {side} slack", "no such figure in the sign-off report")
+                continue
+            gap = timing[side] - figure
+            result(abs(gap) <= SLACK_TOLERANCE, f"{mode} {corner} {side} slack",
+                   f"{timing[side]:.4f} ns, sign-off {figure:.4f} ns, {gap * 1000:+.1f} ps "
+                   f"(at most {SLACK_TOLERANCE * 1000:.0f} ps)")
+        for clock, arrival in sorted(timing["arrivals"].items()):
+            key, mean = signoff_figure(figures, rf"clock_arrival_{re.escape(clock)}_{mode}_{corner}_[^_]+_[^_]+_ns")
+            offset = f", {(arrival - mean) * 1000:+.1f} ps from the sign-off mean" if mean is not None else ""
+            print(f"      {mode} {corner} {clock} reference arrives at {arrival:.4f} ns{offset}")
 
 
 if __name__ == "__main__":

@@ -2,23 +2,24 @@
 # write_views.tcl  Hand-off views of the final database
 # ---------------------------------------------------------------------------
 
-# With VIEWS_CORNER set, the session writes that corner's timing model and
-# loads only that corner's Liberty, because a second corner in the same
-# session leaks its clock-to-output delays into the model. With it empty
-# or unset, the session writes the abstract, the netlists and the
-# parasitics.
+# VIEWS_SESSION names the session: layout writes the abstract, the
+# netlists and the parasitics, func and shift write that mode's hand-off
+# constraints, and slow and fast write that corner's timing model. A model
+# session loads only its own corner's Liberty, because a second corner in
+# the same session leaks its clock-to-output delays into the model.
 
 set_thread_count $::env(NUM_CORES)
 
-set design $::env(DESIGN_NAME)
-set views  $::env(VIEWS_DIR)
-set spef   [file join $views $design.spef]
-set corner ""
-if {[info exists ::env(VIEWS_CORNER)]} {
-    set corner $::env(VIEWS_CORNER)
-}
+set design  $::env(DESIGN_NAME)
+set views   $::env(VIEWS_DIR)
+set session $::env(VIEWS_SESSION)
+set spef    [file join $views $design.spef]
 
-if {$corner eq ""} {
+# Slow is timed at maximum RC and fast at minimum RC, with the wire
+# capacitance scaled by 1.12 and 0.88 as in sign-off.
+set rc_scales {slow 1.12 fast 0.88}
+
+if {$session eq "layout"} {
 
     # -----------------------------------------------------------------------
     # Abstract and netlists
@@ -80,33 +81,101 @@ if {$corner eq ""} {
     extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
     write_spef $spef
 
+    # Corner copies
+    dict for {corner scale} $rc_scales {
+        set input  [open $spef]
+        set output [open [file join $views ${design}_$corner.spef] w]
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $scale}] $unit"
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+    }
+
+} elseif {$session in {func shift}} {
+
+    # -----------------------------------------------------------------------
+    # Hand-off constraints of one mode
+    # -----------------------------------------------------------------------
+
+    # The project's constraints place the port budgets with at_mean_arrival
+    # of the sign-off command's helper, which only the sign-off tools have.
+    # They are read here at the three sign-off corners together, so that the
+    # helper picks one register a clock, the one nearest the mean clock
+    # arrival at every corner, and written back by the timer as plain SDC
+    # with that register's clock pin as the reference.
+    set corner_spefs [dict create slow ${design}_slow.spef typ $design.spef fast ${design}_fast.spef]
+    define_corners {*}[dict keys $corner_spefs]
+    dict for {corner file} $corner_spefs {
+        foreach library $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $library
+        }
+    }
+    read_db $::env(VIEWS_DATABASE)
+    dict for {corner file} $corner_spefs {
+        read_spef -corner $corner [file join $views $file]
+    }
+
+    set ::clock_tree_built 1
+    set source [file join constraints ${design}_$session.sdc]
+    read_sdc $source
+
+    set written [file join $::env(VIEWS_WORK_DIR) ${design}_${session}_written.sdc]
+    write_sdc -no_timestamp -digits 6 $written
+    set input [open $written]
+    set text [read $input]
+    close $input
+
+    set references {}
+    foreach {-> clock pin} [regexp -all -inline -- \
+            {-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict set references $clock $pin 1
+    }
+    if {[dict size $references] == 0} {
+        error "no port budget of $source has a reference pin"
+    }
+
+    # Header in place of the writer's own
+    set output [open [file join $views ${design}_$session.sdc] w]
+    set rule "# [string repeat - 75]"
+    puts $output $rule
+    puts $output "# ${design}_$session.sdc  [dict get {func Functional shift {Scan shift}} $session] mode constraints for hand-off"
+    puts $output $rule
+    puts $output ""
+    puts $output "# Written by make views from $source of commit $::env(VIEWS_COMMIT)"
+    puts $output "# on the final layout, for the netlist ${design}.v with the parasitics"
+    puts $output "# ${design}_slow.spef and ${design}_fast.spef and propagated clocks. Port"
+    puts $output "# budgets count from the clock pin of one register a clock, the register"
+    puts $output "# nearest the mean clock arrival at the slow, typical and fast corners:"
+    foreach clock [lsort [dict keys $references]] {
+        foreach pin [dict keys [dict get $references $clock]] {
+            puts $output [format "#   %-10s %s" $clock $pin]
+            puts "Reference $session $clock $pin"
+        }
+    }
+    puts $output ""
+    regsub {^#+\n# Created by write_sdc\n#+\n} $text "" text
+    puts -nonewline $output $text
+    puts $output ""
+    puts $output "# The derates are early and late ones, for on-chip variation."
+    puts $output "set_operating_conditions -analysis_type on_chip_variation"
+    close $output
+
 } else {
 
     # -----------------------------------------------------------------------
     # Timing model of one corner
     # -----------------------------------------------------------------------
 
-    set libraries $::env([string toupper $corner]_LIB_FILES)
-    foreach library $libraries {
+    set corner $session
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
         read_liberty $library
     }
     read_db $::env(VIEWS_DATABASE)
-
-    # Slow is timed at maximum RC and fast at minimum RC, with the wire
-    # capacitance scaled by 1.12 and 0.88 as in sign-off.
-    set scale [dict get {slow 1.12 fast 0.88} $corner]
-    set input  [open $spef]
-    set scaled_spef [file join $::env(VIEWS_WORK_DIR) ${design}_$corner.spef]
-    set output [open $scaled_spef w]
-    while {[gets $input line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
-            set line "*C_UNIT [expr {$value * $scale}] $unit"
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-    read_spef $scaled_spef
+    read_spef [file join $views ${design}_$corner.spef]
     report_parasitic_annotation
 
     # The port budgets count from the extracted clock arrival, so the
@@ -122,4 +191,4 @@ if {$corner eq ""} {
         [file join $views ${design}_$corner.lib]
 }
 
-puts "Wrote the $design views [expr {$corner eq "" ? "of the layout" : "of the $corner corner"}] into $views"
+puts "Wrote the $design views [dict get {layout {of the layout} func {of the func mode} shift {of the shift mode} slow {of the slow corner} fast {of the fast corner}} $session] into $views"

@@ -246,10 +246,10 @@ Release views
 
 The files in this folder are the abstract and the timing models by which a
 chip team places and times the $(DESIGN_NAME) block. They were written by
-make views from the final layout of commit @COMMIT@
-and copied here by make views-release, and are not edited by hand. The
-sign-off check rebuilt holds them equal to the views of every build, with
-Liberty figures within 1% or 0.5 ps.
+``make views`` from the final layout of commit @COMMIT@
+and copied here by ``make views-release``, and are not edited by hand. The
+sign-off check ``rebuilt`` holds them equal to the views of every build,
+with Liberty figures within 1% or 0.5 ps.
 
 The table lists the files.
 

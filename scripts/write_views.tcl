@@ -145,11 +145,12 @@ if {$session eq "layout"} {
     puts $output "# ${design}_$session.sdc  [dict get {func Functional shift {Scan shift}} $session] mode constraints for hand-off"
     puts $output $rule
     puts $output ""
-    puts $output "# Written by make views from $source of commit $::env(VIEWS_COMMIT)"
-    puts $output "# on the final layout, for the netlist ${design}.v with the parasitics"
-    puts $output "# ${design}_slow.spef and ${design}_fast.spef and propagated clocks. Port"
-    puts $output "# budgets count from the clock pin of one register a clock, the register"
-    puts $output "# nearest the mean clock arrival at the slow, typical and fast corners:"
+    puts $output "# Written by make views from $source on the final"
+    puts $output "# layout of commit $::env(VIEWS_COMMIT), for the netlist"
+    puts $output "# $design.v with the parasitics ${design}_slow.spef and ${design}_fast.spef"
+    puts $output "# and propagated clocks. Port budgets count from the clock pin of one"
+    puts $output "# register a clock, the register nearest the mean clock arrival at the"
+    puts $output "# slow, typical and fast corners:"
     foreach clock [lsort [dict keys $references]] {
         foreach pin [dict keys [dict get $references $clock]] {
             puts $output [format "#   %-10s %s" $clock $pin]

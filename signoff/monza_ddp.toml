@@ -15,3 +15,16 @@ name = "monza_ddp"
 # monza_ddp_extra_rules.toml; the README gives their state.
 [decks]
 extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Committed views
+# -----------------------------------------------------------------------------
+# The abstract and the timing models in views/ are copied there from the
+# build by make views-release and must stay equal to the ones built.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/monza_ddp/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/monza_ddp/views/*.lib"

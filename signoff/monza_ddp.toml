@@ -58,3 +58,16 @@ fails = "bench:run/test=core_reset_read"
 name  = "s3_coefficients_unreset"
 patch = "tests/faults/s3_coefficients_unreset.patch"
 fails = "bench:run/test=core_reset_write"
+
+# -----------------------------------------------------------------------------
+# Committed views
+# -----------------------------------------------------------------------------
+# The abstract and the timing models in views/ are copied there from the
+# build by make views-release and must stay equal to the ones built.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/monza_ddp/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/monza_ddp/views/*.lib"

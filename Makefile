@@ -354,17 +354,19 @@ SIGNOFF_ARGS ?=
 SIGNOFF_LOG   = $(BUILD_DIR)/logs/signoff_run.log
 
 # The views come first, because the sign-off command holds the committed
-# release views to them.
+# release views to them, and their check comes last, because it compares
+# them with the sign-off command's figures.
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || { echo "OWN CHECK FAILED: views"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
 	for check in "check-floorplan CHECK_STAGE=6_final.odb" four-state \
 	             "scan-shift SCAN_DATABASE=$(BUILD_DIR)/6_final.odb" \
-	             idle-power clock-tree views-check; do \
+	             idle-power clock-tree; do \
 	    $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	wait $$run || status=1; \
+	$(MAKE) --no-print-directory views-check || { echo "OWN CHECK FAILED: views-check"; status=1; }; \
 	cat $(SIGNOFF_LOG); \
 	exit $$status
 

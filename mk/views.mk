@@ -50,6 +50,7 @@ views:
 	  grep -v '^set_driving_cell ' constraints/$(DESIGN_NAME)_func.sdc; } > $(VIEWS_SDC)
 	test $$(diff constraints/$(DESIGN_NAME)_func.sdc $(VIEWS_SDC) | grep -c '^<') -eq 1
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp $(dir $(VIEWS_DATABASE))3_2_stitch_scan_chains.txt $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.txt
 	$(call run_views_session,layout)
 	$(call run_views_session,func)
 	$(call run_views_session,shift)
@@ -87,6 +88,8 @@ $(DESIGN_NAME)_slow.lib        timing model at the slow corner
 $(DESIGN_NAME)_fast.lib        timing model at the fast corner
 $(DESIGN_NAME)_func.sdc        functional mode constraints for hand-off
 $(DESIGN_NAME)_shift.sdc       scan shift mode constraints for hand-off
+$(DESIGN_NAME)_scan_chains.txt scan chains in shift order, lockup latches and
+                          shift mode pin values, written by the stitch stage
 
 The two SDC files are the hand-off constraints. They are plain SDC, written
 by the timer from the project's constraints/$(DESIGN_NAME)_func.sdc and

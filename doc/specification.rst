@@ -43,11 +43,12 @@ Burst sequencer                ``ddp_burst_sequencer``  Burst states, read sched
 Register ring node             ``ddp_ring_node``        Ring protocol, shadow registers, status
 =============================  =======================  ==============================================
 
-Shared leaf modules are ``ddp_cordic_stage`` and the wrappers
-``ddp_sram_1024x32`` (around ``RM_IHPSG13_1P_1024x32_c2_bm_bist``),
-``ddp_clock_gate`` (around ``sg13g2_slgcp_1``), ``ddp_sync_2ff`` and
-``ddp_reset_sync``. Every SRAM, clock gate and synchronizer is instantiated
-through its wrapper.
+Shared leaf modules are ``ddp_cordic_stage``, ``ddp_cordic_gain`` and
+``ddp_carry_save_tree``, and the wrappers ``ddp_sram_1024x32`` (around
+``RM_IHPSG13_1P_1024x32_c2_bm_bist``), ``ddp_clock_gate`` (around
+``sg13g2_slgcp_1``), ``ddp_sync_2ff`` and ``ddp_reset_sync``. The FFT is
+built from ``ddp_fft_bf2i``, ``ddp_fft_bf2ii`` and ``ddp_fft_twiddle``.
+Every SRAM, clock gate and synchronizer is instantiated through its wrapper.
 
 2.2 Number format
 -----------------
@@ -96,8 +97,8 @@ the same steps.
 1. Quadrant. With q = phi[23:22], the input (x, y) becomes (x, y), (-y, x),
    (-x, -y) or (y, -x) for q = 0, 1, 2 or 3. This step is exact, and its
    result is held in the x and y registers of the iterations.
-2. Residual angle. z0 = phi[21:0], a value from 0 to a quarter turn, in a
-   signed 25-bit register.
+2. Residual angle. z0 = phi[21:0], a value from 0 to a quarter turn. The
+   residual angle is signed, and before iteration i it fits in 24 - i bits.
 3. Sixteen iterations, i = 0 to 15, two per pipeline stage. With d = +1 when
    z >= 0 and d = -1 otherwise:
    x' = x - d * (y >>> i), y' = y + d * (x >>> i), z' = z - d * A(i).
@@ -204,8 +205,9 @@ The worst cases are full-scale samples of both signs (I = Q = 32,767 and
 I = Q = -32,768) rotated by an eighth of a turn (S0 = 0x200000), and a column
 of 64 equal full-scale samples (I = Q = -32,768) that the corrector turns
 again by an eighth of a turn for every column step (R0 = 0x200000). The model
-tests hold every value at these cases below the range of its register and
-within its bound plus the allowance.
+tests hold every value at these cases below the range of its register, and
+every point of the table except the BF2I outputs of pairs 2 and 3 within its
+bound plus the allowance.
 
 2.9 Latency and throughput
 --------------------------
@@ -227,9 +229,10 @@ Specification limit                                      113
 =======================================================  ======
 
 A burst's last beam leaves d + 8,191 + L cycles after its last input sample,
-where d is the wait from the last sample to the first read. FULL lasts one
-cycle, so d is 2, and with L = 102 the last beam leaves 8,295 cycles after the
-last sample, against the specification's limit of 8,320.
+where d is the wait from the last sample to the first read issue. FULL lasts
+one cycle and the read address is registered, so d is 3, and with L = 102 the
+last beam leaves 8,296 cycles after the last sample, against the
+specification's limit of 8,320.
 
 3 Sequencing
 ============
@@ -244,7 +247,7 @@ State    Activity                                                    smp_ready
 =======  ==========================================================  ===========
 IDLE     Waits for a sample. Writer and buffer clocks gated          May rise
 WRITE    Writes the burst, 8,192 samples                             May rise
-FULL     Waits for the last write, at most 8 cycles                  Low
+FULL     One cycle, in which the last write is on the macro pins     Low
 READ     Issues 8,192 column-order reads, one per cycle              Low
 DRAIN    Waits until the last beam of the burst has left             Low
 =======  ==========================================================  ===========
@@ -314,8 +317,9 @@ Clock         Function                  func         shift
 ``ring_clk``  Register ring             40 ns        40 ns
 ============  ========================  ===========  ==========
 
-Uncertainty is 0.29 ns for setup and 50 ps for hold in both modes. Setup is
-signed off at the slow corner (1.08 V, 125 C), hold at every corner.
+Uncertainty is 0.29 ns for setup and 50 ps for hold in both modes, and cell
+and net delays are derated by 5% (1.05 late, 0.95 early). Setup is signed off
+at the slow corner (1.08 V, 125 C), hold at every corner.
 
 4.2 Clock gating
 ----------------
@@ -364,7 +368,7 @@ ring domain, the shadow registers and a pending commit request are not
 affected. The controller must commit again before the next burst, because the
 active coefficients are zero after the reset. A burst whose beams are cut
 short by the reset is recognised by the rule in the interface document
-(section 4.3).
+(Monza-DDP interface, section 4.5).
 
 ``ring_rst_n`` alone drops every ring beat, clears the commit request and the
 written mask and holds the ring outputs low. Processing goes on with the
@@ -398,25 +402,31 @@ The crossings between ``clk`` and ``ring_clk`` are listed below. Each is
 bounded by a maximum delay in the constraints, and no clock group is
 declared.
 
-=============================  ==================  ===========================
-Signal                         Direction           Scheme
-=============================  ==================  ===========================
-Commit request                 ring to core        Two-flop synchronizer
-Commit acknowledge             core to ring        Two-flop synchronizer
-Shadow registers (144 bits)    ring to core        Qualified by the request
-Burst, commit, framing counts  core to ring        Gray code, one synchronizer a bit, one more register
-Busy flag                      core to ring        Two-flop synchronizer
-Core-in-reset flag             core to ring        Three-flop reset synchronizer from ``rst_n``
-``rst_n``, ``ring_rst_n``      pins to each domain  Reset synchronizer
-=============================  ==================  ===========================
+=============================  ====================  ==================================================
+Signal                         Direction             Scheme
+=============================  ====================  ==================================================
+Commit request                 ring to core          Two-flop synchronizer
+Commit acknowledge             core to ring          Two-flop synchronizer
+Shadow registers (144 bits)    ring to core          Qualified by the request
+Burst, commit, framing counts  core to ring          Gray code, one synchronizer a bit, one more register
+Busy flag                      core to ring          Two-flop synchronizer
+Core-in-reset flag             core to ring          Three-flop reset synchronizer from ``rst_n``
+``rst_n``, ``ring_rst_n``      pins to each domain   Reset synchronizer
+=============================  ====================  ==================================================
 
 The core-in-reset flag is asserted asynchronously by ``rst_n`` and released
-three ring cycles after it. The ring node holds the flag one ring cycle longer
-than its synchronizer, because a core reset shorter than a ring cycle can tear
-the Gray sample taken at the first ring edge after the release. A core reset clears the Gray counters in one step
-that can change several bits, so a ring sample taken at that moment can be
-torn. The torn value needs three ring edges to reach the read register, and
-the flag blocks status reads for at least that long.
+three ring cycles after it. The ring node holds the flag one ring cycle
+longer than its synchronizer, because a core reset shorter than a ring cycle
+can tear the Gray sample taken at the first ring edge after the release. A
+core reset clears the Gray counters in one step that can change several bits,
+so a ring sample taken at that moment can be torn. The torn value needs three
+ring edges to reach the read register, and the flag blocks status reads for
+at least that long.
+
+Scan chain 3 passes from ``clk`` to ``ring_clk`` and back through two lockup
+latches. In ``func`` the paths through them are bounded by one core period
+without a hold check, like the crossings above. In ``shift`` they are timed
+as ordinary paths, because both clocks run in phase.
 
 6 Floorplan and power
 =====================
@@ -446,8 +456,8 @@ capture registers are moved to their pins after it.
 The block grid uses Metal1 rails, horizontal Metal5 stripes across the whole
 core (they also cross the SRAMs' Metal4 supply pins) and vertical TopMetal1
 stripes, which are the block's supply pins. TopMetal2 belongs to the chip
-grid. Signals route on Metal1 to TopMetal1. The static IR drop is at most 3%
-per rail.
+grid. Signals are routed on Metal2 to TopMetal1, within the specification's
+range of Metal1 to TopMetal1. The static IR drop is at most 3% per rail.
 
 6.1 RTL freeze and outline
 --------------------------

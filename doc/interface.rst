@@ -7,7 +7,9 @@ Monza-DDP interface
 
 All ports are synchronous to ``clk`` except the ring ports, which are
 synchronous to ``ring_clk``, and the two resets, which are asserted
-asynchronously. Every output is driven from a register.
+asynchronously. Every output is driven from a register. The timing budget of
+each port is given in the integration notes (Monza-DDP integration, section
+3.2).
 
 1.1 Sample input
 ----------------
@@ -79,7 +81,10 @@ Port              Dir    Bits   Function
 ================  =====  =====  =================================================
 
 In functional use ``scan_mode`` and ``scan_en`` are held low. ``scan_out`` is
-low until the chains are stitched.
+low until the chains are stitched. The stitch stage writes the scan chain file
+beside its database (3_2_stitch_scan_chains.txt). It gives the pin values held
+during shift, the shift clocks, and for each chain its ports, length,
+inversion, flops in shift order with their clocks, and lockup latches.
 
 2 Sample input
 ==============
@@ -137,12 +142,14 @@ node's window (``ring_in_addr[7:4]`` equal to 4, set by the parameter
   to 24 bits, and sets ``ring_out_ack``.
 * A refused access passes the data unchanged with ``ring_out_ack`` low.
 
-Other beats pass unchanged. During a ring reset every ``ring_out_*`` is low
-and incoming beats are dropped. The node leaves reset at the second rising
-edge of ``ring_clk`` after ``ring_rst_n`` rises, and beats at those two edges
-are dropped as during the reset. Cycle counts after a reset in this document
-are rising edges of the domain's own clock after the reset pin rises. An
-asynchronous release can add one.
+A beat in the window is handled whatever its ``ring_in_ack``, so
+``ring_out_ack`` shows this node's answer alone. Other beats pass unchanged.
+During a ring reset every ``ring_out_*`` is low and incoming beats are
+dropped. The node leaves reset at the second rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, and beats at those two edges are dropped as during the
+reset. Cycle counts after a reset in this document are rising edges of the
+domain's own clock after the reset pin rises. An asynchronous release can add
+one.
 
 4.2 Register map
 ----------------
@@ -167,7 +174,8 @@ Offset  Name             Access  Bits   Function
                                         synchronized acknowledge high)
 0x8     BURST_COUNT      R       8      Status. Bursts whose last beam has left
 0x9     COMMIT_COUNT     R       8      Status. Completed commits
-0xA     FRAMING_ERRORS   R       8      Status. Framing errors (section 4.5)
+0xA     FRAMING_ERRORS   R       8      Status. Framing errors (specification,
+                                        section 3.2)
 0xB     LATENCY          R       7      L, 102
 0xC     IDENT            R       24     0xDD0001
 ======  ===============  ======  =====  =========================================

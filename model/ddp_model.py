@@ -29,7 +29,7 @@ ANGLE_TABLE = (
 TWIDDLE_SHIFT = 14
 TWIDDLE_BITS = 16
 
-# Register points of the width table, as (key, name, listed in the table)
+# Register points, as (key, name, held to a bound of the width table)
 REGISTER_POINTS = (
     ("sample", "Sample word", True),
     ("steer_cordic", "Steering CORDIC x, y", True),

@@ -16,7 +16,9 @@ CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 WORST_CASES = ("fullscale_pos", "fullscale_neg", "column_equal")
 
 # Width table of the specification (section 2.8), as bits above W and the
-# magnitude bound in sample LSBs. Points without a bound are not in the table.
+# magnitude bound in sample LSBs. Points without a bound here are held to
+# their register range only. They are the twiddle outputs, which the table
+# leaves out, and the BF2I outputs of pairs 2 and 3.
 WIDTH_TABLE = {
     "sample": (0, 46341),
     "steer_cordic": (1, 76312),

@@ -67,25 +67,113 @@ Run                         Checks
 ``gaps`` (seeds 1 and 2)    Random gaps in ``smp_valid``, ``random_full``
 ==========================  =====================================================
 
-3 Results
+3 Planted faults
+================
+
+The design review's findings R1 to R4 and S1 to S3 are planted back into the
+RTL as faults, one patch each under tests/faults, and are listed as
+``[[fault]]`` entries in the sign-off configuration. The faults check of the
+sign-off command applies each patch to a copy of the project and passes only
+when the bench run named for it fails there. The faults are listed below.
+
+===========================  =======  ======================================  =====================
+Fault                        Finding  Planted change                          Caught by
+===========================  =======  ======================================  =====================
+``r1_steer_guard_bit``       R1       Steering CORDIC x and y registers W     ``fullscale``
+                                      bits wide, without the guard bit
+``r1_range_guard_bit``       R1       Range CORDIC x and y registers W + 3    ``fullscale``
+                                      bits wide, without the guard bit
+``r2_ready_in_full``         R2       FULL accepts samples again              ``back_to_back``
+``r3_ready_after_reset``     R3       Writer gates and ``smp_ready`` follow   ``core_reset_commit``
+                                      ``smp_valid`` without its register
+``r4_ready_before_gates``    R4       ``smp_ready`` no longer waits for the   ``workload``
+                                      writer and buffer gates
+``s1_mask_kept_at_commit``   S1       The written mask is cleared only by     ``ring_protocol``
+                                      the ring reset
+``s2_beam_valid_unreset``    S2       ``beam_valid`` has lost its reset       ``core_reset_read``
+``s3_coefficients_unreset``  S3       The active coefficients have lost       ``core_reset_write``
+                                      their reset
+===========================  =======  ======================================  =====================
+
+4 Scan shift and four-state simulations
+=======================================
+
+The scan shift simulation (``make scan-shift``) runs on the netlist of a
+stitched or final database, in Icarus with the kit's cell models and no
+delays. It first traces each chain from ``scan_in`` through buffers and
+inverters to ``scan_out``. Every scan flop must be on a chain, with its scan
+enable on the buffer tree of ``scan_en``. The traced chains must then equal
+the scan chain file that the stitch stage wrote into the same build folder
+(build/monza_ddp/3_2_stitch_scan_chains.txt). The design name, each chain's
+ports, length and inversion, every flop in shift order with its clock, and
+each lockup latch with its position and clock are compared. The simulation
+holds ``scan_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` at the values
+of the file, runs both clocks at 25 MHz in phase, and shifts a walking and a
+random pattern, each one bit longer than the longest chain, through every
+chain. Each bit must appear at its ``scan_out`` after exactly the chain's
+length.
+
+The four-state simulation (``make four-state``) runs the RTL in Icarus from
+inputs that start unknown. It fails if a control output is X or Z once its
+domain's reset synchronizer has released it, through idle, ring traffic and
+the start of a burst.
+
+Each of these checks has a twin that passes only if the check rejects a bad
+input, as listed below.
+
+==============================  ==================================  ==================================
+Target                          Bad input                           Expected result
+==============================  ==================================  ==================================
+``make scan-shift-fails``       Netlist with the scan input of      The trace ends chain 2 early, and
+                                chain 2 flop 600 tied low           the shift fails on chain 2
+``make scan-chain-file-fails``  Chain file with flops 600 and 601   The file comparison fails (2 of
+                                of chain 1 swapped                  1,338 positions differ) while the
+                                                                    shift passes
+``make four-state-fails``       RTL whose ``beam_valid`` has lost   ``beam_valid`` is unknown after
+                                its reset                           reset
+==============================  ==================================  ==================================
+
+5 Results
 =========
 
-The figures below come from ``signoff run --only lock,design,bench`` and
-``--only coverage,mutants`` on commit d816140.
+The figures below name their run. d816140 is ``signoff run --only
+lock,design,bench`` and ``--only coverage,mutants`` on the frozen RTL. F2 is
+the whole sign-off run on a clean checkout (record of run F2, section 4),
+which repeated every figure of d816140. The faults check ran as ``signoff run
+signoff/monza_ddp.toml --only lock,design,bench,faults`` on the commit that
+added the faults (8ef3cf0) and again on 424addc (236 s). The scan chain
+file was written by the stitch stage run again on F2's placed database, whose
+stitched database came out byte-identical to F2's (sha256 a5848c93), and was
+compared with F2's stitched and final netlists.
 
-=================================  =====================================
-Item                               Result
-=================================  =====================================
-Bench runs                         12 of 12 pass, 3.2 s of simulation
-``burst_cycles``                   8,296 (limit 8,320)
-``latency_cycles``                 102 on every column (limit 113)
-Line coverage                      99.8% (451 of 452)
-Branch coverage                    99.0% (189 of 191)
-Mutants over all modules           30 of 30 caught
-Control mutants                    19 of 20 caught
-=================================  =====================================
+=================================  ===========================================  ==============
+Item                               Result                                       Run
+=================================  ===========================================  ==============
+Bench runs                         12 of 12 pass, 3.2 s of simulation           d816140, F2
+``burst_cycles``                   8,296 (limit 8,320)                          d816140, F2
+``latency_cycles``                 102 on every column (limit 113)              d816140, F2
+Line coverage                      99.8% (451 of 452)                           d816140, F2
+Branch coverage                    99.0% (189 of 191)                           d816140, F2
+Mutants over all modules           30 of 30 caught                              d816140, F2
+Control mutants                    19 of 20 caught                              d816140, F2
+Gate-level simulation              12 runs on the synthesized and the final     F2
+                                   netlist, each from three random starts and
+                                   from all ones
+Planted faults                     8 of 8 caught by their bench runs            8ef3cf0, 424addc
+Four-state simulation              No control output unknown after reset        F2
+Scan shift, final netlist          Four chains traced and shifted               F2
+Scan shift with the chain file     Chains of 1,337, 1,338, 1,338 and 1,338      F2 netlists
+                                   flops, none inverted, two lockup latches
+                                   in chain 3, all 5,351 scan flops on a
+                                   chain, file matched, 2,678 bits at each
+                                   ``scan_out`` after exactly its length, on
+                                   the stitched and the final netlist
+Swapped chain file                 Rejected on both netlists (chain 1 flop      F2 netlists
+                                   600, 2 of 1,338 positions differ), shift
+                                   passed
+=================================  ===========================================  ==============
 
-4 Misses and weaknesses
+6 Misses and weaknesses
 =======================
 
 The items below are not covered, or are covered only in part.
@@ -100,14 +188,27 @@ The items below are not covered, or are covered only in part.
   no input leads to an unused state code.
 * The scan-mode bypass of ``ddp_reset_sync`` is not reached by the RTL
   bench, because the bench runs in functional mode. The scan shift
-  simulation (``make scan-shift``) holds ``scan_mode`` high on the final
-  netlist, but it checks only the shifted pattern at ``scan_out`` and does
-  not count towards coverage.
+  simulation selects the bypass with ``scan_mode`` high, but holds both
+  resets high as the scan chain file gives them, so no reset passes through
+  it there either. It does not count towards coverage.
+* The scan shift simulation reads the clock records of the scan chain file
+  but does not compare them. It runs both clocks at its own 40 ns without
+  delays, so the shift timing rests on the shift mode constraints.
+* The scan chain file is checked against the netlist of its own build
+  folder, so the comparison shows that the file describes the chains as
+  built, not that a tester reads it correctly.
 * S4 (a torn Gray sample at a core reset) cannot be shown in a zero-delay
   simulation. The bench checks the refusal window, and the protection rests
   on the structure of specification section 5.
-* ``scan_out`` and in-window beats that arrive with ``ring_in_ack`` already
-  high are not checked.
+* The RTL bench does not check ``scan_out``, which is tied low before
+  stitching and is covered on netlists by the scan shift simulation. It
+  does not check in-window beats that arrive with ``ring_in_ack`` already
+  high.
+* Only R1 to R4 and S1 to S3 are planted as faults. R5 to R9 and S4 rest on
+  their bench runs passing, with no fault to show that the run would catch
+  a return of the finding.
+* The faults check and the scan chain file comparison are newer than run F2,
+  so neither has yet been part of a whole sign-off run.
 * Gate-level simulation, equivalence and the other netlist checks ran on the
-  final layout of run F2 (runs/signoff_f2.rst) and passed; they hold scan
-  off, so the scan paths are covered by the scan shift simulation alone.
+  final layout of run F2 and passed. They hold scan off, so the scan paths
+  are covered by the scan shift simulation alone.

@@ -11,44 +11,51 @@ derates and 0.29 ns uncertainty, and hold is at the fast corner. Before the
 clock tree the clocks are ideal. Area is standard-cell area after the stage.
 A dash marks a figure that the stage does not give.
 
-=====  ==========  ===============  ==========  =========  =========  ========  =====  ===============
-Run    Width (W)   Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)
-=====  ==========  ===============  ==========  =========  =========  ========  =====  ===============
-S1     18          Synthesis        -           -          -          -         -      654,356
-P1     18          Placement, stop  -6.742      -839.061   -0.056     -         -      799,699
-P2     18          Placement        +0.008      0.000      -0.058     0 (trial) -      805,164
-S2     16          Synthesis        -           -          -          -         -      607,072
-P3     16          Placement        +0.021      0.000      -0.035     -         -      767,397
-T1     16          Scan stitching   +0.021      0.000      -0.023     -         -      774,956
-C1     16          Clock tree       +0.018      0.000      +0.030     -         -      843,469
-G1     16          Global route     -           -          -          0         -      -
-R1     16          Detailed route   +0.291      0.000      -0.161     0         36     843,622
-SO1    16          Sign-off on R1   -0.288      -0.452     -0.343     -         36     843,622
-E0     16          Repair on R1     -           -          -          -         -      -
-P4     16          Placement        +0.037      0.000      -0.097     -         -      773,437
-C2     16          Clock tree       +0.248      0.000      +0.050     -         -      862,569
-R2     16          Detailed route   -           -          -          0         0      -
-P5     16          Placement        +0.020      0.000      -0.118     -         -      786,404
-T2     16          Scan stitching   +0.020      0.000      -0.107     -         -      793,996
-C3     16          Clock tree       -0.138      -0.153     +0.050     -         -      873,775
-R3     16          Route, repair    -1.385      -6.736     +0.030     0         0      875,551
-SO2    16          Sign-off on R3   -1.385      -6.736     +0.025     -         0 (*)  875,551
-R4     16          Route, repair    -1.197      -5.597     +0.025     0         0      875,551
-R5     16          Route, repair    -1.339      -6.260     +0.029     0         0 (+)  875,419
-P6     16          Placement, stop  -           -          -          -         -      -
-P7     16          Placement        -0.185      -0.753     -0.151     -         -      771,581
-P8     16          Placement        -3.103      -342.340   +0.007     -         -      815,600
-C4     16          Clock tree       -0.480      -4.012     +0.051     -         -      853,098
-P10    16          Placement        +0.308      0.000      -0.089     -         -      764,158
-C5     16          Clock tree       +0.201      0.000      +0.051     -         -      837,072
-P11    16          Placement        +0.308      0.000      -0.089     -         -      764,158
-T3     16          Scan stitching   +0.299      0.000      -0.081     -         -      771,751
-C6     16          Clock tree       +0.201      0.000      +0.051     -         -      837,072
-R6     16          Route, repair    +1.317      0.000      +0.031     0         0      838,068
-SO3    16          Sign-off on R6   +1.300      0.000      +0.031     -         0      838,068
-SO4    16          Release on R6    +1.300      0.000      +0.031     -         0      838,068
-L1     16          Route, repair    +1.299      0.000      +0.030     0         0      838,197
-=====  ==========  ===============  ==========  =========  =========  ========  =====  ===============
+=====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
+Run    Width (W)   Stage reached    WNS (ns)    TNS (ns)   Hold (ns)  Overflow   DRC    Area (um2)
+=====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
+S1     18          Synthesis        -           -          -          -          -      654,356
+P1     18          Placement, stop  -6.742      -839.061   -0.056     -          -      799,699
+P2     18          Placement        +0.008      0.000      -0.058     0 (trial)  -      805,164
+S2     16          Synthesis        -           -          -          -          -      607,072
+P3     16          Placement        +0.021      0.000      -0.035     -          -      767,397
+T1     16          Scan stitching   +0.021      0.000      -0.023     -          -      774,956
+C1     16          Clock tree       +0.018      0.000      +0.030     -          -      843,469
+G1     16          Global route     -           -          -          0          -      -
+R1     16          Detailed route   +0.291      0.000      -0.161     0          36     843,622
+SO1    16          Sign-off on R1   -0.288      -0.452     -0.343     -          36     843,622
+E0     16          Repair on R1     -           -          -          -          -      -
+P4     16          Placement        +0.037      0.000      -0.097     -          -      773,437
+C2     16          Clock tree       +0.248      0.000      +0.050     -          -      862,569
+R2     16          Detailed route   -           -          -          0          0      -
+P5     16          Placement        +0.020      0.000      -0.118     -          -      786,404
+T2     16          Scan stitching   +0.020      0.000      -0.107     -          -      793,996
+C3     16          Clock tree       -0.138      -0.153     +0.050     -          -      873,775
+R3     16          Route, repair    -1.385      -6.736     +0.030     0          0      875,551
+SO2    16          Sign-off on R3   -1.385      -6.736     +0.025     -          0 (*)  875,551
+R4     16          Route, repair    -1.197      -5.597     +0.025     0          0      875,551
+R5     16          Route, repair    -1.339      -6.260     +0.029     0          0 (+)  875,419
+P6     16          Placement, stop  -           -          -          -          -      -
+P7     16          Placement        -0.185      -0.753     -0.151     -          -      771,581
+P8     16          Placement        -3.103      -342.340   +0.007     -          -      815,600
+C4     16          Clock tree       -0.480      -4.012     +0.051     -          -      853,098
+P10    16          Placement        +0.308      0.000      -0.089     -          -      764,158
+C5     16          Clock tree       +0.201      0.000      +0.051     -          -      837,072
+P11    16          Placement        +0.308      0.000      -0.089     -          -      764,158
+T3     16          Scan stitching   +0.299      0.000      -0.081     -          -      771,751
+C6     16          Clock tree       +0.201      0.000      +0.051     -          -      837,072
+R6     16          Route, repair    +1.317      0.000      +0.031     0          0      838,068
+SO3    16          Sign-off on R6   +1.300      0.000      +0.031     -          0      838,068
+SO4    16          Release on R6    +1.300      0.000      +0.031     -          0      838,068
+L1     16          Route, repair    +1.299      0.000      +0.030     0          0      838,197
+P12    16          Placement        -0.874      -32.470    -0.089     -          -      745,978
+P13    16          Placement        +0.308      0.000      -0.088     -          -      763,884
+C7     16          Clock tree       +0.198      0.000      +0.050     -          -      838,050
+P14    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C8     16          Clock tree       +0.198      0.000      +0.050     -          -      838,033
+C9     16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R7     16          Route, repair    +1.243      0.000      +0.030     0          0      839,062
+=====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
 The records below give the cause and the decision of each run.
@@ -90,3 +97,6 @@ The records below give the cause and the decision of each run.
   on the same layout, SIGNOFF PASS with the record compared
 * L1: lift_l1.rst, the clock tree and routing of F2 again with the leaf
   lift budget lowered to 0.45 ns, to try the lift on a routed layout
+* P12 to P14, C7 to C9 and R7: capture_p12.rst, the capture registers
+  moved to their SRAM pins. R7 is the routing stage of run F3, in the
+  working build, whose views were released into views/

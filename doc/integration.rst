@@ -13,20 +13,32 @@ samples from the deramp front end on its west edge, sends beams to the
 range-FFT block from its east edge, and is set up by the payload controller
 over the register ring on its south edge.
 
-Every figure in this document names the run that measured it. The hand-off
-views and the figures come from run F2, which is ``make gds`` on a clean
-clone of commit 4e81b58 followed by ``make signoff`` with commit 49fcd47.
-The release will renew them from its own run, figure by figure.
+Every figure in this document names the run that measured it. The figures
+come from run F3, the layout in which each SRAM's 32 capture registers sit
+beside its data pins. F3 was routed in a working build, and its views were
+written by ``make views`` at commit 93165e0. The release run F4 rebuilds
+the layout from a clean checkout and is expected to give the same layout.
+A figure that F3 did not measure is taken from run F2 and names it.
 
-=====================================  ==============================  ==========
-Item                                   Value                           Run
-=====================================  ==============================  ==========
-Layout (final database and GDS)        ``make gds``, commit 4e81b58    F2
-Hand-off views                         ``make views``, commit 49fcd47  F2
-Sign-off command, design's run         SIGNOFF PASS, 29 checks         F2 (SO3)
-Sign-off command, release run          SIGNOFF PASS, 30 checks         SO4, ec47c5c
-Kit's extra DRC rules, own run         0 markers in every part         F2
-=====================================  ==============================  ==========
+The table lists the runs behind the block and its release.
+
+=====================================  =============================================  ==================
+Item                                   Value                                          Run
+=====================================  =============================================  ==================
+Layout (final database and GDS)        Routing stage R7 on the clock tree C9          F3
+Hand-off views                         ``make views``, commit 93165e0                 F3
+Release views (views/)                 ``make views-release``, LEF and Liberty        F3
+Sign-off command, design's run         SIGNOFF PASS, 32 checks                        F3
+Views check                            VIEWS CHECK PASS                               F3
+Sign-off command, release run          ``signoff run ... --release``                  run F4, release 1.0
+Kit's extra DRC rules, own run         0 markers in every part                        F2
+=====================================  =============================================  ==================
+
+The die and core outline has been fixed in the flow's settings since the RTL
+freeze (``FLOORPLAN_DIE_SIZE`` and ``FLOORPLAN_CORE_OFFSET``), so a later
+netlist change moves the starting utilization and never the outline. The
+floorplan check of F3 held the die to 2313.12 x 1542.24 um and the core to
+10.08 um and 11.34 um inside it, at 53.00% starting utilization.
 
 2 Views
 =======
@@ -36,69 +48,125 @@ Kit's extra DRC rules, own run         0 markers in every part         F2
 
 ``make views`` writes the views below into build/monza_ddp/views. The
 folder's README.txt names the database, the GDS and the commit that they
-were written from.
+were written from, and the reference pins of the hand-off constraints.
 
-==========================  ===========================================================
-File                        Contents
-==========================  ===========================================================
-``monza_ddp.lef``           Abstract, pins and obstructions (``write_abstract_lef
-                            -bloat_occupied_layers``)
-``monza_ddp_slow.lib``      Timing model at the slow corner (1.08 V, 125 C)
-``monza_ddp_fast.lib``      Timing model at the fast corner (1.32 V, -40 C)
-``monza_ddp.v``             Scan-inserted netlist without fill cells
-``monza_ddp.pg.v``          The same netlist with supply ports and connections
-``monza_ddp.spef``          Parasitics of the final layout
-``monza_ddp_func.sdc``      Functional mode constraints, standalone
-``monza_ddp_shift.sdc``     Scan shift mode constraints, standalone
-``monza_ddp.gds``           Layout, a copy of the final GDS
-Scan chain description      The four chains, for the chip's test flow
-==========================  ===========================================================
+=============================  ===========================================================
+File                           Contents
+=============================  ===========================================================
+``monza_ddp.lef``              Abstract, pins and obstructions (``write_abstract_lef
+                               -bloat_occupied_layers``)
+``monza_ddp_slow.lib``         Timing model at the slow corner (1.08 V, 125 C)
+``monza_ddp_fast.lib``         Timing model at the fast corner (1.32 V, -40 C)
+``monza_ddp.v``                Scan-inserted netlist without fill cells
+``monza_ddp.pg.v``             The same netlist with supply ports and connections
+``monza_ddp.spef``             Parasitics of the final layout, as extracted
+``monza_ddp_slow.spef``        The same parasitics, wire capacitance x 1.12 (slow corner)
+``monza_ddp_fast.spef``        The same parasitics, wire capacitance x 0.88 (fast corner)
+``monza_ddp_func.sdc``         Functional mode constraints, standalone
+``monza_ddp_shift.sdc``        Scan shift mode constraints, standalone
+``monza_ddp_scan_chains.txt``  Scan chains in shift order, lockup latches and shift pin
+                               values, written by the stitch stage (section 7.2)
+``monza_ddp.gds``              Layout, a copy of the final GDS
+``README.txt``                 Origin of the files and the reference pins
+=============================  ===========================================================
+
+The abstract and the two timing models are also committed in views/ at the
+root of the repository, where the chip can take them without a build.
+``make views-release`` copies them there from a views folder whose
+README.txt names a clean commit. The sign-off check ``rebuilt`` holds them
+equal to the views of every build, with Liberty figures within 1% or 0.5 ps.
+The committed files are F3's, byte for byte, and the ``rebuilt`` check of
+F3's sign-off run passed. Their README.rst names commit a789b9c, where F3's
+views were first written, and the views written again at commit 93165e0
+are the same.
 
 2.2 How they are built
 ----------------------
 
 ``make views`` reads the final database (build/monza_ddp/6_final.odb) and
 GDS and never starts routing or streaming. ``VIEWS_DATABASE`` and
-``VIEWS_GDS`` point it at other files. It runs three OpenROAD sessions. The
-first writes the abstract, both netlists and the SPEF. The SPEF is extracted
-with the platform's rules and the technology LEF's via resistances. Each of
-the other two writes one timing model, with only that corner's Liberty
-loaded, because a second corner in the same session leaks its
-clock-to-output delays into the model. The session scales the wire
-capacitance of the SPEF by 1.12 at slow and 0.88 at fast, as sign-off does,
-so a chip that times the block from its netlist must scale it alike.
-``make views-check`` holds the views to the database and to each other, and
-``make signoff`` runs both targets beside the sign-off command.
+``VIEWS_GDS`` point it at other files. It runs five OpenROAD sessions.
+
+=========  =================================================================
+Session    Writes
+=========  =================================================================
+layout     Abstract, both netlists, SPEF and its two corner copies
+func       Functional mode hand-off constraints
+shift      Scan shift mode hand-off constraints
+slow       Timing model at the slow corner
+fast       Timing model at the fast corner
+=========  =================================================================
+
+The SPEF is extracted with the platform's rules and the technology LEF's via
+resistances. Its corner copies scale the wire capacitance by 1.12 at slow
+and 0.88 at fast, as sign-off does, so a chip that times the block from its
+netlist should read the corner copies. Each timing model is written with
+only its own corner's Liberty loaded, because a second corner in the same
+session leaks its clock-to-output delays into the model.
+
+``make views-check`` holds the views to the database and to each other. It
+then reads the netlist, the corner SPEF, the kit's and the SRAM's Liberty
+and the two hand-off constraints into OpenSTA alone, without the sign-off
+command's helper, and times both modes at the slow and fast corners. It
+fails on a command outside SDC, on any warning of the timer (a pin not
+found, for example), and on a worst setup or hold slack more than 25 ps from
+that of the sign-off command on the same layout. The 25 ps cover the offset
+of the reference register from the mean clock arrival (section 2.3), which
+was 18 ps at most on F2's layout, because the netlist, the parasitics and
+every other constraint are those of sign-off. ``make signoff`` writes the
+views before the sign-off command, which holds the release views to them,
+and runs ``make views-check`` after it, because the check compares the
+views with the command's figures.
 
 The timing models hold the functional mode, with ``scan_mode`` and
 ``scan_en`` low, so these two pins and ``scan_in`` have no arcs in them. The
 resets have setup arcs from their one-period bound and no hold arcs. The
 supplies appear as plain input pins. Scan shift timing must therefore be
-taken from the netlist, the SPEF and the shift constraints. The models were
-written from the functional constraints without ``set_driving_cell``, and
-the sessions that wrote them report the slacks below (F2).
+taken from the netlist, the corner SPEF and the shift constraints. The
+models were written from the functional constraints without
+``set_driving_cell``, and the sessions that wrote them report the slacks
+below (F3).
 
 ========  ====================  ====================
 Corner    Worst setup slack     Worst hold slack
 ========  ====================  ====================
-slow      +1.342 ns             +0.139 ns
-fast      +3.948 ns             +0.023 ns
+slow      +1.243 ns             +0.094 ns
+fast      +3.955 ns             +0.008 ns
 ========  ====================  ====================
+
+The fast hold slack is below that of sign-off (+0.030 ns) because the
+inputs have no driving cell here. Its path starts at ``smp_valid``
+(section 3.3).
+
+2.3 Reference pins
+------------------
 
 The project's constraints (constraints/monza_ddp_func.sdc and
 constraints/monza_ddp_shift.sdc) place each port budget against the mean
 clock arrival at the block's registers through ``at_mean_arrival``, which
-the sign-off command's SDC library provides. The hand-off constraints in the
-views folder have these references resolved to register clock pins, so they
-read without that library. In F2's sign-off timing the references were the
-pins below, whose clocks arrive nearest the mean at every corner.
+the sign-off command's SDC library provides. The hand-off constraints are
+plain SDC with no ``source`` command. Each port budget in them counts from
+the clock pin of one register, given with ``-reference_pin``, which is the
+register of its clock nearest the mean arrival at the slow, typical and
+fast corners together. The pins of F3 are the same in both modes.
 
-============  ====================================================================  ============
-Clock         Reference pin                                                         Slow arrival
-============  ====================================================================  ============
-``clk``       ``u_buffer.g_capture[3].capture[25]$_DFF_P_/CLK``                     3.476 ns
-``ring_clk``  ``u_ring_node.g_counter_sync[20].u_sync.first_stage$_DFF_PN0_/CLK``   0.963 ns
-============  ====================================================================  ============
+============  ================================================================  ============
+Clock         Reference pin                                                     Slow arrival
+============  ================================================================  ============
+``clk``       ``u_rotator.cordic[4].iteration_pair.out_angle[11]$_DFF_P_/CLK``  3.746 ns
+``ring_clk``  ``u_ring_node.ring_out_data[9]$_DFF_PN0_/CLK``                    0.965 ns
+============  ================================================================  ============
+
+In the views check of F3 these pins arrive within 1.5 ps of the sign-off
+command's mean at the slow and fast corners, and the bare timing of both
+modes gives the worst setup and hold slacks of sign-off within 1.2 ps.
+
+Sign-off picks the register nearest the mean at each corner on its own, so a
+port path in the hand-off constraints can differ from sign-off by the
+reference register's offset from that corner's mean. The hand-off
+constraints also hold propagated clocks, the 5% early and late derates and
+on-chip variation. A timer must have its recovery, removal and clock gating
+checks enabled to time what sign-off times.
 
 3 Pins
 ======
@@ -109,7 +177,7 @@ Clock         Reference pin                                                     
 The 168 signal pins stand on three edges, and the north edge has none.
 Every pin is a rectangle of 0.20 um by 0.72 um at the die edge, on Metal3 on
 the west and east edges and on Metal2 on the south edge. The table gives
-the pin centres from the LEF of F2, in their order along each edge (south
+the pin centres from the LEF of F3, in their order along each edge (south
 to north, and west to east).
 
 ========================  =====  ======  =======  ======================  ==========
@@ -155,13 +223,14 @@ Every bus starts with bit 0. The supply pins are given in section 4.
 
 Each budget is the part of the clock period that the block leaves to the
 chip. An input budget is the time from the clock edge, as it arrives at the
-block's reference register (section 2.2), to the data at the pin. An output
-budget is the time that the chip needs after the pin, including the setup of
-the register that captures it. The block keeps the rest of the period, less
-the 0.29 ns setup uncertainty. The table gives both parts in the
-functional mode. The minimum budget of every port is 0 ns, so an input must
-not change before the clock edge reaches the reference register, and an
-output of the block does not change before that edge either.
+reference register of its clock (section 2.3), to the data at the pin. An
+output budget is the time that the chip needs after the pin, including the
+setup of the register that captures it. The block keeps the rest of the
+period, less the 0.29 ns setup uncertainty. The table gives both parts in
+the functional mode, as the hand-off constraints of F3 hold them. The
+minimum budget of every port is 0 ns, so an input must not change before
+the clock edge reaches the reference register, and an output of the block
+does not change before that edge either.
 
 ======================================  ============  ====  ==========  ===========  ===============================
 Ports                                   Clock         Dir   Chip        Block        Neighbour
@@ -179,38 +248,54 @@ Ports                                   Clock         Dir   Chip        Block   
 In the shift mode every port of both clocks has a budget of 16.0 ns (40% of
 the 40 ns shift period) on the chip's side. ``rst_n`` and ``ring_rst_n``
 have no budget. Their assertion is bounded inside the block by one core
-period (9.71 ns) from the pin to every flop, and their release is timed at
-the reset synchronizers. The chip's path to these two pins is not timed by
-the block. ``scan_mode`` and ``scan_en`` are static within a mode.
+period (9.71 ns, and 40 ns in the shift mode) from the pin to every flop,
+and their release is timed at the reset synchronizers. The chip's path to
+these two pins is not timed by the block. ``scan_mode`` and ``scan_en`` are
+static within a mode.
 
-The worst setup path of the block in F2 starts at ``smp_first`` and ends at
-``u_writer.position[12]``, with +1.300 ns at slow. The output nearest to its
-hold budget is ``beam_meta_column[2]``, with +0.038 ns at fast.
+In F3 the worst setup path of the block lies inside the FFT
+(``u_fft.pair2_twiddle``), with +1.243 ns at slow. The worst path from a
+port starts at ``smp_first`` and ends at ``u_writer.position[12]``, with
++1.334 ns at slow in the routing stage's report, and it is the worst path of
+all at the typical and fast corners. The output nearest to its hold budget
+is ``beam_meta_valid``, with +0.109 ns at fast, and the output nearest to
+its setup budget is ``beam_meta_last``, with +3.118 ns at slow.
 
 3.3 Drivers and loads
 ---------------------
 
 Sign-off drives every input from an ``sg13g2_buf_4`` and loads every output
-with 10 fF. A weaker driver or a larger load is outside what was signed off,
-and the chip must time it with the timing models. Every input pin meets a
-buffer and every output pin is driven by one, with no logic between. The
-pin capacitances of the slow model include the wire inside the block, and
-are given below.
+with 10 fF, and the hand-off constraints carry both. A weaker driver or a
+larger load is outside what was signed off, and the chip must time it with
+the timing models. Every output pin is driven by a buffer, and every input
+pin meets a buffer or a delay cell, with no logic between. The delay cells
+(``sg13g2_dlygate4sd3_1``) were added by hold repair on ``smp_i``,
+``smp_q`` and ``scan_in[3]``. The pin capacitances of the slow model include
+the wire inside the block, and are given below (F3).
 
 ============================================  ====================
 Ports                                         Capacitance, slow
 ============================================  ====================
-Most inputs                                   3 to 8 fF
-``ring_in_addr``                              4.7 to 37.9 fF
-``smp_valid``                                 92.3 fF
-``smp_first``                                 219.7 fF
-Outputs, seen from the pin                    1.3 to 7.5 fF
+``clk``, ``ring_clk``                         29.8 fF, 28.6 fF
+Most inputs                                   3.2 to 8.3 fF
+``ring_in_addr``                              4.3 to 56.0 fF
+``smp_valid``                                 88.3 fF
+``smp_first``                                 203.4 fF
+Outputs, seen from the pin                    1.5 to 7.0 fF
 ============================================  ====================
 
 ``smp_first`` and ``smp_valid`` run far into the block before their first
 buffer (an ``sg13g2_buf_8`` 1,026 um and an ``sg13g2_buf_16`` 576 um east of
-the west edge in F2), which makes their capacitance large. The deramp front
-end's drivers for these two pins should be sized for it.
+the west edge in F3), which makes their capacitance large. The deramp front
+end's drivers for these two pins should be sized for it. ``ring_in_addr[2]``
+reaches its buffer about 270 um east of its pin. ``smp_first`` and
+``ring_in_addr[2]`` also carry an antenna diode (``sg13g2_antennanp``) beside
+that buffer.
+
+A driver much faster than an ``sg13g2_buf_4`` erodes hold at the inputs.
+Without a driving cell, the path from ``smp_valid`` to
+``u_sequencer.sample_offered`` keeps only +0.008 ns of hold at fast in the
+model session of F3, against the minimum budget of 0 ns.
 
 4 Power
 =======
@@ -220,7 +305,7 @@ end's drivers for these two pins should be sized for it.
 
 The block's supply pins are its vertical TopMetal1 stripes. Both nets use
 2.20 um stripes at a pitch of 75.60 um, with VSS and VDD stripes 37.80 um
-apart. The table gives them as the LEF of F2 has them.
+apart. The table gives them as the LEF of F3 has them.
 
 =====  =======  =========  =================================  ====================
 Net    Stripes  Layer      Left edges (um)                    Extent upright (um)
@@ -229,10 +314,10 @@ VSS    31       TopMetal1  x 22.58, then every 75.60          11.12 to 1531.12
 VDD    30       TopMetal1  x 60.38, then every 75.60          11.12 to 1531.12
 =====  =======  =========  =================================  ====================
 
-The easternmost VSS stripe (x 2290.58) reaches from 10.71 to 1531.53 um.
-Inside the block the stripes feed Metal1 rails and horizontal Metal5
-stripes, which also cross the SRAMs' Metal4 supply pins. The SRAM array and
-periphery supplies are both on VDD.
+The eight easternmost VSS stripes (x 1761.38 to 2290.58) reach from 10.71 to
+1531.53 um. Inside the block the stripes feed Metal1 rails and horizontal
+Metal5 stripes, which also cross the SRAMs' Metal4 supply pins. The SRAM
+array and periphery supplies are both on VDD.
 
 The chip's grid runs on TopMetal2 over the block and must meet every
 TopMetal1 stripe of both nets with TopVia2 along its length. The block has
@@ -241,18 +326,18 @@ no shape on TopMetal2.
 4.2 Current
 -----------
 
-The sign-off command's power check gives 39.73 mW on the workload at the
-typical corner (1.20 V) in F2. The chip's grid must therefore carry
-I = P / V = 39.73 mW / 1.20 V = 33.1 mA into VDD and out of VSS, about
-1.1 mA per stripe on average. The busy part of the same workload, as the idle power
-check measures it (F2, typical), draws 41.156 mW in the standard cells and
-3.903 mW in the SRAMs, 45.06 mW or 37.5 mA. Both figures leave out glitch
-power, and neither is measured at the fast corner.
+The sign-off command's power check gives 40.15 mW on the workload at the
+typical corner (1.20 V) in F3. The chip's grid must therefore carry
+I = P / V = 40.15 mW / 1.20 V = 33.5 mA into VDD and out of VSS, about
+1.1 mA per stripe on average. The busy part of the same workload, as the
+idle power check measures it (F3, typical), draws 41.613 mW in the standard
+cells and 3.903 mW in the SRAMs, 45.52 mW or 37.9 mA. Both figures leave out
+glitch power, and neither is measured at the fast corner.
 
 4.3 IR drop
 -----------
 
-The static drop was measured by the sign-off command's ir check in F2, at
+The static drop was measured by the sign-off command's ir check in F3, at
 the workload power above. The configuration names no supply sources, so
 each net is fed over all its block pins on their highest layer, with the
 ideal supply on the whole length of every TopMetal1 stripe. The drop in the
@@ -263,11 +348,11 @@ last column is the block's share of the specification's 3% limit (36 mV at
 =====  =========  ========  =====================================  ==================
 Net    Drop       Drop      Worst instance, location (um)          Share of the limit
 =====  =========  ========  =====================================  ==================
-VDD    0.902 mV   0.075%    ``port_buffer_14495``, (1763.1, 14.8)  2.5%
-VSS    0.713 mV   0.059%    ``clkbuf_1_1_0_clk``, (1114.3, 472.1)  2.0%
+VDD    0.781 mV   0.065%    ``scan_output2``, (1790.0, 14.8)       2.2%
+VSS    0.694 mV   0.058%    ``delaybuf_34_clk``, (1088.4, 472.1)   1.9%
 =====  =========  ========  =====================================  ==================
 
-The chip keeps 35.1 mV on VDD and 35.3 mV on VSS for its own levels. No
+The chip keeps 35.2 mV on VDD and 35.3 mV on VSS for its own levels. No
 dynamic drop was analysed.
 
 5 Clocks and resets
@@ -285,28 +370,39 @@ latches (section 7.2) and its paths are timed as ordinary paths.
 The insertion delays below count from the clock port to the clock pins of
 registers and SRAMs, as the late arrival of the rising edge with the
 constraints' 5% derate. They come from ``make clock-tree`` on the final
-layout of F2. Skew is the spread over the register sinks of one clock.
+layout of F3. Skew is the spread over the register sinks of one clock. The
+specification's budgets at slow are 0.971 ns of skew and 4.855 ns of
+insertion.
 
 ============  ======  ===================  ===================  ==========
 Clock         Corner  Registers            SRAM clock pins      Skew
 ============  ======  ===================  ===================  ==========
-``clk``       slow    3.233 to 3.885 ns    2.169 to 2.829 ns    0.652 ns
-``clk``       fast    1.401 to 1.708 ns    0.930 to 1.193 ns    0.307 ns
-``ring_clk``  slow    0.981 to 1.083 ns    none                 0.101 ns
-``ring_clk``  fast    0.417 to 0.463 ns    none                 0.047 ns
+``clk``       slow    3.462 to 4.198 ns    2.332 to 2.868 ns    0.736 ns
+``clk``       fast    1.501 to 1.847 ns    1.006 to 1.212 ns    0.346 ns
+``ring_clk``  slow    0.983 to 1.087 ns    none                 0.103 ns
+``ring_clk``  fast    0.417 to 0.466 ns    none                 0.049 ns
 ============  ======  ===================  ===================  ==========
 
-The port budgets count from the mean arrival at the registers, which the
-sign-off command measured in F2 as below. The chip's clock tree should take
-these as the delay behind each clock pin, to balance the block against the
-registers that it talks to. The port registers of ``clk`` lie within
-0.388 ns of the mean at slow.
+The earliest ``clk`` register at slow is ``u_buffer.col_start``, and the
+latest is in the slant-range corrector's first CORDIC stage. The clock tree's leaf
+lift moves early register clock pins behind a buffer of their own, on leaf
+nets that drive only registers and, since F3, on leaf nets that also drive
+tree buffers. The capture registers' branch is clocked later than in F2, so
+the ``clk`` skew at slow rose from F2's 0.652 ns.
+
+The sign-off command counts the port budgets from the mean arrival at the
+registers, which it measured in F3 as below, and the reference pins of the
+hand-off constraints (section 2.3) arrive within 1.5 ps of it. The chip's
+clock tree should take these as the delay behind each clock pin, to balance
+the block against the registers that it talks to. The port registers of
+``clk`` lie within 0.431 ns of the mean at slow, against the specification's
+0.5 ns, and those of ``ring_clk`` within 0.070 ns.
 
 ============  ========  ========  ========
 Clock         Slow      Typical   Fast
 ============  ========  ========  ========
-``clk``       3.478 ns  2.218 ns  1.530 ns
-``ring_clk``  0.963 ns  0.610 ns  0.412 ns
+``clk``       3.745 ns  2.390 ns  1.652 ns
+``ring_clk``  0.964 ns  0.611 ns  0.413 ns
 ============  ========  ========  ========
 
 5.2 Resets
@@ -362,13 +458,15 @@ only when 64 consecutive valid beams follow the delayed ``beam_meta_last``,
 and discard any other burst (interface document, section 4.5).
 
 The measured figures are given below against the specification's limits.
+The idle power check runs the bench's workload on F3's final netlist, which
+also gives the two cycle counts.
 
 ==================================  ===============  ==================================  ============================
 Figure                              Limit            Measured                            Run
 ==================================  ===============  ==================================  ============================
-Latency, read issue to beam         113 cycles       102 cycles on every column          F2, bench ``workload``
-Last sample to last beam of burst   8,320 cycles     8,296 cycles                        F2, bench ``workload``
-Idle to full standard-cell power    15%              6.54% (2.693 mW idle, 41.156 mW     F2, ``make idle-power``
+Latency, read issue to beam         113 cycles       102 cycles on every column          F3, ``make idle-power``
+Last sample to last beam of burst   8,320 cycles     8,296 cycles                        F3, ``make idle-power``
+Idle to full standard-cell power    15%              6.85% (2.851 mW idle, 41.613 mW     F3, ``make idle-power``
                                                      busy, typical corner)
 ==================================  ===============  ==================================  ============================
 
@@ -385,19 +483,45 @@ Mode      ``scan_mode``  ``scan_en``  Resets                              Clocks
 ========  =============  ===========  ==================================  ===================
 func      0              0            Through the reset synchronizers     103 MHz and 25 MHz
 shift     1              1            Pins reach the flops directly,      Both 25 MHz, in
-                                      released before shifting            phase
+                                      held high while shifting            phase
 ========  =============  ===========  ==================================  ===================
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the reset pins
 act on every flop at once. ``scan_en`` forces every clock gate open, so the
-shift reaches every flop. Shift timing in F2 keeps +15.078 ns of setup at
-slow and +0.031 ns of hold at fast.
+shift reaches every flop. Shift timing in F3 keeps +14.789 ns of setup
+at slow and +0.030 ns of hold at fast.
 
 7.2 Chains
 ----------
 
 Scan is full, in four chains that were stitched by location after global
-placement. The chains of F2 are listed below from its stitching report.
+placement. The stitch stage writes them to the scan chain file
+(monza_ddp_scan_chains.txt in the views), which the chip's test flow can
+read. It holds one record a line, with blank-separated fields, and ``#``
+starts a comment. Instance names are those of the netlist, without the
+escape of a Verilog escaped identifier, and times are in ns. The records of
+F3's file are listed below.
+
+========  ==================================  =====  ==========================================
+Record    Fields                              Count  Contents in F3
+========  ==================================  =====  ==========================================
+design    NAME                                1      ``monza_ddp``
+pin       PORT VALUE                          4      ``scan_mode``, ``scan_en``, ``rst_n`` and
+                                                     ``ring_rst_n``, each held at 1 in shift
+clock     PORT PERIOD RISE FALL               2      ``clk`` and ``ring_clk``, 40.0 ns, rising
+                                                     at 0.0 ns and falling at 20.0 ns
+chain     CHAIN SCAN_IN SCAN_OUT LENGTH       4      The four chains below, none inverted
+          INVERTED
+flop      CHAIN POSITION CLOCK INSTANCE       5,351  Every scan flop, in shift order
+lockup    CHAIN AFTER CLOCK INSTANCE          2      Both in chain 3
+========  ==================================  =====  ==========================================
+
+Flop 1 of a chain loads from SCAN_IN at the rising edge of its clock, and
+flop LENGTH drives SCAN_OUT, so a chain is loaded in LENGTH shift cycles.
+INVERTED is 1 if the path from SCAN_IN to SCAN_OUT inverts the data. A
+lockup latch lies between flop AFTER and flop AFTER + 1 and adds no cycle.
+It is open while CLOCK, the clock of flop AFTER, is low. The chains of F3
+are given below from the file.
 
 =======  ===============  ================  ======  ==============================================
 Chain    Input            Output            Flops   Clocks in shift order
@@ -409,11 +533,23 @@ Chain    Input            Output            Flops   Clocks in shift order
                                                     lockup, ``clk`` (533)
 =======  ===============  ================  ======  ==============================================
 
-The two lockup latches (``scan_lockup*``) are the only latches in the
-block. No chain ends on the first stage of a synchronizer. The scan shift
-simulation (``make scan-shift``) on F2's final netlist traced every chain
-and shifted a walking and a random pattern through each in exactly its
-length.
+The lockup latches are the only latches in the block. They are given below
+with the flops on either side.
+
+===================  =====  ============  =================================================
+Latch                After  Clock         Flops on either side
+===================  =====  ============  =================================================
+``scan_lockup3_0``   534    ``clk``       ``u_corrector.cordic[6].iteration_pair.out_y[13]``
+                                          and ``u_ring_node.counter_settled[10]``
+``scan_lockup3_1``   805    ``ring_clk``  ``u_ring_node.ring_out_addr[7]`` and
+                                          ``u_corrector.cordic[7].iteration_pair.out_y[9]``
+===================  =====  ============  =================================================
+
+No chain ends on the first stage of a synchronizer. The scan shift
+simulation (``make scan-shift``) on F3's final netlist traced every chain,
+found it equal to the scan chain file in order, length, ends, lockup
+latches and inversion, and shifted a walking and a random pattern through
+each chain in exactly its length.
 
 The SRAMs are on no chain. Their BIST ports are tied off in the wrapper
 (``A_BIST_EN`` and the other BIST inputs low), ``A_DLY`` is tied high and
@@ -443,24 +579,24 @@ chip.
 The block contains no metal fill, and the kit's density rules were not run
 at block level (``decks.density`` is off). The chip's fill must therefore
 cover the block area on every layer up to TopMetal1, and the chip's density
-check must include it. The 152,754 fill cells of F2 are standard-cell
+check must include it. The 152,742 fill cells of F3 are standard-cell
 fillers, not metal fill.
 
-DRC and LVS are clean on F2's layout, as the table shows. Both take the
-SRAMs as the kit's black boxes.
+DRC and LVS are clean on F3's layout in the sign-off command's run, as the
+table shows. Both take the SRAMs as the kit's black boxes.
 
 =====================================  =====================================================  ============
 Check                                  Result                                                 Run
 =====================================  =====================================================  ============
-DRC, kit's main deck                   590 rules, 0 markers                                   F2 (SO3)
+DRC, kit's main deck                   590 rules, 0 markers                                   F3
 DRC, kit's extra rules (maximal deck)  0 markers in all six parts and the main deck, 4,568 s  F2, own run
-LVS                                    207,814 instances, 55,278 nets, 170 ports, clean       F2 (SO3)
-Routing and antennas                   0 opens, 0 shorts, 0 rule violations, 0 antenna nets   F2 (SO3)
+LVS                                    207,843 instances, 55,307 nets, 170 ports, clean       F3
+Routing and antennas                   0 opens, 0 shorts, 0 rule violations, 0 antenna nets   F3
 =====================================  =====================================================  ============
 
 The kit's extra rules are left out of the design's sign-off configuration
 and run by ``make signoff-extra-rules`` on the same GDS (run record of F2,
-section 5).
+section 5). They have not been run on F3's layout.
 
 The LEF obstructs Metal1 to TopMetal1 over the whole width of the block,
 from the south edge to 1531.53 um. The chip must route over the block on
@@ -468,26 +604,39 @@ TopMetal2 only. Nothing of the block is drawn on TopMetal2, and the locked
 limits hold both signal and supply routing to TopMetal1. The core sits
 10.08 um inside the die across and 11.34 um upright, and each SRAM keeps a
 10.08 um halo inside the core. The LEF carries no antenna figures for its
-pins. Each input pin drives the gate of one buffer.
+pins.
+
+Each SRAM's 32 capture registers are placed beside its data pins. After
+global placement each register is moved to the x of its own pin, in the
+third or fourth row outside the halo, and legalization shifts it locally.
+The worst SRAM data output load at slow is 10.44 fF (``A_DOUT[30]`` of
+bank 2) against the Liberty limit of 64 fF in F3, against 60.51 fF in F2.
 
 9 Weaknesses and open items
 ===========================
 
-The items below are known and stay open.
+The SRAM data output load, the nearest item to a limit in F2 (60.51 fF
+against 64 fF), is no longer among them, because F3 places the capture
+registers at the SRAM pins (section 8). The items below are known and stay
+open.
 
-* The SRAM data outputs are the nearest item to a limit, 60.51 fF against
-  64 fF at slow (F2).
-* Hold at the fast corner keeps 31 ps in both modes (F2), and the
-  ``beam_meta_column[2]`` output keeps 38 ps against its hold budget.
-* The leaf lift of the clock tree stage reaches only nets whose loads are
-  all register clock pins. Forced on F2's tree (run L1), it lowered the
-  ``clk`` skew from 0.652 to 0.631 ns.
-* ``smp_first`` and ``smp_valid`` load the chip with 219.7 fF and 92.3 fF
+* Hold at the fast corner keeps 30 ps in both modes (F3).
+* Without a driving cell, the hold path from ``smp_valid`` keeps 8 ps at
+  fast (F3, section 3.3).
+* The ``clk`` register skew at slow is 0.736 ns against the 0.971 ns budget
+  (F3), up from 0.652 ns in F2. The leaf lift now also reaches leaf nets
+  that drive tree buffers, but the earliest register
+  (``u_buffer.col_start``) still arrives earlier after routing than the
+  lift estimated.
+* The ``clk`` port registers lie within 0.431 ns of the mean arrival at
+  slow, against the specification's 0.5 ns (F3, against 0.388 ns in F2).
+* ``smp_first`` and ``smp_valid`` load the chip with 203.4 fF and 88.3 fF
   at slow (section 3.3).
 * The power figures are at the typical corner and leave out glitch power,
   and the IR drop is static.
 * Capture timing, ATPG and SRAM test are left to the chip (section 7.3).
 * There is no metal fill, and density is unchecked at block level
   (section 8).
-* The figures of this document are from F2 and will be renewed from the
-  release run.
+* The kit's extra DRC rules have run on F2's layout only.
+* The figures of this document are from F3. They stand for the release
+  once run F4 is found to give the same layout.

@@ -453,6 +453,15 @@ and test pins lie on the south edge east of the south SRAM row. Regions
 guide the pipeline and the clock root during global placement only, and the
 capture registers are moved to their pins after it.
 
+The figure shows the routed block of release 1.0, with the north SRAM row
+on top. It was drawn by ``make picture-final`` from the final database of
+run F3, which is byte-identical to that of the release run F4.
+
+.. figure:: ../runs/monza_ddp_final.png
+   :width: 100%
+
+   Routed ``monza_ddp``, release 1.0
+
 The block grid uses Metal1 rails, horizontal Metal5 stripes across the whole
 core (they also cross the SRAMs' Metal4 supply pins) and vertical TopMetal1
 stripes, which are the block's supply pins. TopMetal2 belongs to the chip

@@ -5,16 +5,16 @@ monza_ddp,bench_busy_to_ns,181276
 monza_ddp,bench_idle_from_ns,181573
 monza_ddp,bench_idle_to_ns,200987
 monza_ddp,bench_latency_cycles,102
-monza_ddp,cell_area_um2,838068
+monza_ddp,cell_area_um2,839062
 monza_ddp,core_area_um2,3.48429e+06
 monza_ddp,die_area_um2,3.56739e+06
 monza_ddp,excepted_endpoints,7373
 monza_ddp,exceptions,29
-monza_ddp,hold_slack_ns,0.030792
+monza_ddp,hold_slack_ns,0.029949
 monza_ddp,max_delays_ns,49.71
 monza_ddp,period_ns,9.71
-monza_ddp,power_mw,39.7296
-monza_ddp,setup_slack_ns,1.29946
+monza_ddp,power_mw,40.1468
+monza_ddp,setup_slack_ns,1.24302
 monza_ddp,synth_cells,80528
 monza_ddp,timed_endpoints,18258
-monza_ddp,wire_length_um,2.3381e+06
+monza_ddp,wire_length_um,2.33961e+06

@@ -16,9 +16,12 @@ over the register ring on its south edge.
 Every figure in this document names the run that measured it. The figures
 come from run F3, the layout in which each SRAM's 32 capture registers sit
 beside its data pins. F3 was routed in a working build, and its views were
-written by ``make views`` at commit 93165e0. The release run F4 rebuilds
-the layout from a clean checkout and is expected to give the same layout.
-A figure that F3 did not measure is taken from run F2 and names it.
+written by ``make views`` at commit 93165e0. Release 1.0 is commit 93165e0,
+and its release run F4 rebuilt the block from a clean checkout of it. F4's
+final database is byte-identical to F3's, its GDS differs only in time
+stamps, and all its sign-off figures equal those of F3's sign-off run, so
+every F3 figure below is also the release's. A figure that F3 did not
+measure is taken from run F2 and names it.
 
 The table lists the runs behind the block and its release.
 
@@ -30,8 +33,9 @@ Hand-off views                         ``make views``, commit 93165e0           
 Release views (views/)                 ``make views-release``, LEF and Liberty        F3
 Sign-off command, design's run         SIGNOFF PASS, 32 checks                        F3
 Views check                            VIEWS CHECK PASS                               F3
-Sign-off command, release run          ``signoff run ... --release``                  run F4, release 1.0
-Kit's extra DRC rules, own run         0 markers in every part                        F2
+Sign-off command, release 1.0          SIGNOFF PASS, 31 checks, ``make signoff``      F4 (SO6), 93165e0
+Sign-off command, release run          ``signoff run ... --release``, SIGNOFF PASS    F4 (SO7)          
+Kit's extra DRC rules, own run         0 markers of 862 rules, 5,383 s                F3
 =====================================  =============================================  ==================
 
 The die and core outline has been fixed in the flow's settings since the RTL
@@ -589,14 +593,15 @@ table shows. Both take the SRAMs as the kit's black boxes.
 Check                                  Result                                                 Run
 =====================================  =====================================================  ============
 DRC, kit's main deck                   590 rules, 0 markers                                   F3
-DRC, kit's extra rules (maximal deck)  0 markers in all six parts and the main deck, 4,568 s  F2, own run
+DRC, kit's extra rules (maximal deck)  862 rules with the main deck, 0 markers, 5,383 s       F3, own run
 LVS                                    207,843 instances, 55,307 nets, 170 ports, clean       F3
 Routing and antennas                   0 opens, 0 shorts, 0 rule violations, 0 antenna nets   F3
 =====================================  =====================================================  ============
 
 The kit's extra rules are left out of the design's sign-off configuration
-and run by ``make signoff-extra-rules`` on the same GDS (run record of F2,
-section 5). They have not been run on F3's layout.
+and run by ``make signoff-extra-rules`` on the same GDS (run record of F4,
+section 5). They ran on F3's GDS, which differs from F4's only in time
+stamps.
 
 The LEF obstructs Metal1 to TopMetal1 over the whole width of the block,
 from the south edge to 1531.53 um. The chip must route over the block on
@@ -637,6 +642,3 @@ open.
 * Capture timing, ATPG and SRAM test are left to the chip (section 7.3).
 * There is no metal fill, and density is unchecked at block level
   (section 8).
-* The kit's extra DRC rules have run on F2's layout only.
-* The figures of this document are from F3. They stand for the release
-  once run F4 is found to give the same layout.

@@ -137,32 +137,34 @@ Target                          Bad input                           Expected res
 =========
 
 The figures below name their run. d816140 is ``signoff run --only
-lock,design,bench`` and ``--only coverage,mutants`` on the frozen RTL. F2 is
-the whole sign-off run on a clean checkout (record of run F2, section 4),
-which repeated every figure of d816140. The faults check ran as ``signoff run
+lock,design,bench`` and ``--only coverage,mutants`` on the frozen RTL. F4 is
+the whole sign-off run of release 1.0 on a clean checkout of 93165e0 (record
+of run F4, section 4), which repeated every figure of d816140, and held the
+faults check and the scan chain file comparison as part of a whole run for
+the first time. The faults check had run before as ``signoff run
 signoff/monza_ddp.toml --only lock,design,bench,faults`` on the commit that
 added the faults (8ef3cf0) and again on 424addc (236 s). The scan chain
-file was written by the stitch stage run again on F2's placed database, whose
-stitched database came out byte-identical to F2's (sha256 a5848c93), and was
-compared with F2's stitched and final netlists.
+file was first written by the stitch stage run again on F2's placed
+database, whose stitched database came out byte-identical to F2's (sha256
+a5848c93), and was compared with F2's stitched and final netlists.
 
 =================================  ===========================================  ==============
 Item                               Result                                       Run
 =================================  ===========================================  ==============
-Bench runs                         12 of 12 pass, 3.2 s of simulation           d816140, F2
-``burst_cycles``                   8,296 (limit 8,320)                          d816140, F2
-``latency_cycles``                 102 on every column (limit 113)              d816140, F2
-Line coverage                      99.8% (451 of 452)                           d816140, F2
-Branch coverage                    99.0% (189 of 191)                           d816140, F2
-Mutants over all modules           30 of 30 caught                              d816140, F2
-Control mutants                    19 of 20 caught                              d816140, F2
-Gate-level simulation              12 runs on the synthesized and the final     F2
+Bench runs                         12 of 12 pass, 2.8 s of simulation in F4     d816140, F4
+``burst_cycles``                   8,296 (limit 8,320)                          d816140, F4
+``latency_cycles``                 102 on every column (limit 113)              d816140, F4
+Line coverage                      99.8% (451 of 452)                           d816140, F4
+Branch coverage                    99.0% (189 of 191)                           d816140, F4
+Mutants over all modules           30 of 30 caught                              d816140, F4
+Control mutants                    19 of 20 caught                              d816140, F4
+Gate-level simulation              12 runs on the synthesized and the final     F4
                                    netlist, each from three random starts and
                                    from all ones
-Planted faults                     8 of 8 caught by their bench runs            8ef3cf0, 424addc
-Four-state simulation              No control output unknown after reset        F2
-Scan shift, final netlist          Four chains traced and shifted               F2
-Scan shift with the chain file     Chains of 1,337, 1,338, 1,338 and 1,338      F2 netlists
+Planted faults                     8 of 8 caught by their bench runs            8ef3cf0, 424addc, F4
+Four-state simulation              No control output unknown after reset        F4
+Scan shift, final netlist          Four chains traced and shifted               F4
+Scan shift with the chain file     Chains of 1,337, 1,338, 1,338 and 1,338      F2 netlists, F4
                                    flops, none inverted, two lockup latches
                                    in chain 3, all 5,351 scan flops on a
                                    chain, file matched, 2,678 bits at each
@@ -207,8 +209,6 @@ The items below are not covered, or are covered only in part.
 * Only R1 to R4 and S1 to S3 are planted as faults. R5 to R9 and S4 rest on
   their bench runs passing, with no fault to show that the run would catch
   a return of the finding.
-* The faults check and the scan chain file comparison are newer than run F2,
-  so neither has yet been part of a whole sign-off run.
 * Gate-level simulation, equivalence and the other netlist checks ran on the
-  final layout of run F2 and passed. They hold scan off, so the scan paths
+  final layout of run F4 and passed. They hold scan off, so the scan paths
   are covered by the scan shift simulation alone.

@@ -110,6 +110,8 @@ whose lift the estimate overstated.
 4 Decision
 ==========
 
-P14 with C9's lift is the flow of the release. F3 was not run through
-the sign-off command. Its views were released into views/ as the
-reference that every later build is held to.
+P14 with C9's lift is the flow of the release. F3's views were released
+into views/ as the reference that every later build is held to. The
+sign-off command then passed on F3's layout (SO5, 32 checks), and the
+release run F4 rebuilt the same layout from a clean checkout
+(signoff_f4.rst).

@@ -55,6 +55,12 @@ P14    16          Placement        +0.308      0.000      -0.088     -         
 C8     16          Clock tree       +0.198      0.000      +0.050     -          -      838,033
 C9     16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
 R7     16          Route, repair    +1.243      0.000      +0.030     0          0      839,062
+SO5    16          Sign-off on R7   +1.243      0.000      +0.030     -          0      839,062
+P15    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C10    16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R8     16          Route, repair    +1.243      0.000      +0.030     0          0      839,062
+SO6    16          Sign-off on R8   +1.243      0.000      +0.030     -          0      839,062
+SO7    16          Release on R8    +1.243      0.000      +0.030     -          0      839,062
 =====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -100,3 +106,10 @@ The records below give the cause and the decision of each run.
 * P12 to P14, C7 to C9 and R7: capture_p12.rst, the capture registers
   moved to their SRAM pins. R7 is the routing stage of run F3, in the
   working build, whose views were released into views/
+* SO5: capture_p12.rst and signoff_f4.rst, the sign-off command on F3's
+  layout in the working build, SIGNOFF PASS
+* P15, C10, R8, SO6 and SO7: signoff_f4.rst, the stages of run F4, which is
+  ``make signoff`` on a clean checkout of commit 93165e0, release 1.0.
+  They repeat P14, C9 and R7 exactly, and R8's final database is
+  byte-identical to R7's. SO6 is the sign-off command in that make signoff
+  and SO7 its release run on the same layout

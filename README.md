@@ -7,76 +7,119 @@ buffer of eight 1024x32 SRAMs, reads it column by column, steers each column
 with a CORDIC, transforms it with a 64-point delay-feedback FFT and corrects
 the slant range with a second CORDIC. Six coefficients per burst arrive over a
 25 MHz register ring. The block is described in doc/specification.rst, its
-ports and registers in doc/interface.rst.
+ports and registers in doc/interface.rst, and its use in the chip in
+doc/integration.rst.
 
-![Placed monza_ddp, SRAM rows north and south, pipeline across the channel](runs/monza_ddp_place.png)
+![Routed monza_ddp of release 1.0 (run F4), SRAM rows north and south, pipeline across the channel](runs/monza_ddp_final.png)
 
-**Status.** The whole sign-off run has been made from a clean checkout (run
-F2: `make gds` on commit 4e81b58, then `make signoff` with the pending list
-of commit 49fcd47; runs/signoff_f2.rst). It ended
-with **SIGNOFF PASS**: 29 checks passed in `func` and `shift` at the slow,
-typical and fast corners, DRC and LVS among them, with an empty pending
-list, and every project check passed (floorplan and scan targets,
-four-state, scan shift on the final netlist, idle power, clock tree, views).
-Setup keeps 1.300 ns at slow and hold 0.031 ns at fast. The placement that
-closed it spreads the pipeline region over the whole channel
-(runs/placement_p6.rst); F1, with the pipeline packed into the channel's
-east end, had missed setup by 1.385 ns. The release run of the sign-off
-command (`signoff run signoff/monza_ddp.toml --release`, run SO4) also
-passed on the same layout; its record check, which holds the figures to
-runs/signoff.csv within 2%, passed 21 of 21 items.
+**Release 1.0** is commit 93165e0. Its release run, F4, is `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean clone of that commit with an
+empty build folder, which rebuilt the block from synthesis to GDS and ended
+with **SIGNOFF PASS**: 31 checks passed in `func` and `shift` at
+the slow, typical and fast corners, with the die-area goal of the locked
+limits, DRC, LVS, the planted review faults and the committed views among
+them, and with an empty pending list. Every project check passed as well
+(floorplan and scan targets, four-state, scan shift with the scan chain
+file, idle power, clock tree, views and their bare-timing check). The
+sign-off command's release run (`signoff run signoff/monza_ddp.toml
+--release`, SO7) then passed on the same layout with 32 checks, its record
+check holding the figures to runs/signoff.csv (21 of 21 items). Later
+commits change only records and documents, nothing that the flow reads. The run is written up in
+runs/signoff_f4.rst.
 
-The kit's extra DRC rules (its maximal deck) are left out of the design's
-sign-off configuration by `decks.extra_rules = false`, which is what the
-sign-off command's release run does above 10,000 cells: on F1 two of their
-six parts ran more than two and a half hours without finishing. They are
-run on their own by `make signoff-extra-rules`, which passed on F2's
-layout: all six parts and the main deck without a marker, in 4,568 s
-(runs/signoff_f2.rst, section 5). The kit's
-density rules are not part of the configuration either (`decks.density` is
-off), and the layout has no metal fill.
-
-**RTL freeze.** The RTL is frozen at the content of rtl/ in commit d816140.
-At 53% starting utilization of the frozen, scan-replaced netlist and 1.5:1,
-the die is 2313.12 x 1542.24 um (3,567,386 um2) and the core 2292.96 x
-1519.56 um (3,484,290 um2), as doc/specification.rst (section 6.1) records.
-Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at the content of rtl/ in commit d816140,
+and no change has been made since. The outline is fixed at that freeze: die
+2313.12 x 1542.24 um (3,567,386 um2), core 2292.96 x 1519.56 um, as
+doc/specification.rst (section 6.1) records. The floorplan stage takes it as
+fixed settings, and both the floorplan check and the locked die-area goal
+hold every layout to it.
 
 ## Targets
 
-The table holds each target of the specification against its figure and the
-run that measured it. F2 is `make signoff` on a clean checkout (runs/runs.rst).
+The table holds each target of the specification against its figure from
+the release run F4 (runs/signoff_f4.rst).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | +1.300 ns | F2 |
-| Hold at every corner, both modes | >= 0 | +0.031 ns worst (fast corner) | F2 |
-| Ring clock, 25 MHz, and shift at 25 MHz | met | met | F2 |
-| Port budgets, port register skew | 0.5 ns at slow | 0.388 ns on clk, 0.069 ns on ring_clk | F2 |
-| Burst to last beam (`bench_burst_cycles`) | <= 8,320 cycles | 8,296 | F2, bench |
-| Latency, read issue to beam (`bench_latency_cycles`) | <= 113, fixed | 102 on every column | F2, bench |
-| Outline aspect | 1.5:1 | 1.4998 (2313.12 x 1542.24 um die) | F2 |
-| Starting utilization | 53% | 53.00% | F2 |
-| Cells | about 32,000 (ceiling 64,000) | 41,918 without buffers and ties | F2 |
-| Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1, none above | F2 |
-| Routing, antennas | clean | 0 opens, 0 shorts, 0 rule violations, 0 antenna nets | F2 |
-| Slew, capacitance, fanout | Liberty limits | all met; nearest an SRAM output at 60.51 fF against 64 fF | F2 |
-| Crossings | every one listed and bounded | all listed and bounded | F2 |
-| Scan | four chains, full scan | four chains of 1,337 to 1,338 flops, shift simulation passes | F2 |
-| Static IR drop | <= 3% per rail | 0.059% VSS, 0.075% VDD | F2 |
-| Idle power | <= 15% of full load | 6.54% (2.693 mW idle, 41.156 mW busy) | F2 |
-| Clock tree budget | skew <= 0.971 ns, insertion <= 4.855 ns | skew 0.652 ns clk, 0.101 ns ring_clk; insertion 3.885 ns | F2 |
-| DRC (kit deck, no waiver) | clean | 0 markers of 590 rules of the main deck; 0 markers of the extra rules in their own run | F2 |
-| LVS | clean | 0 opens, 0 shorts, 0 port faults; 207,814 instances, 55,278 nets, 170 ports compared | F2 |
+| Target | Limit | Measured (F4) |
+|---|---|---|
+| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | +1.243 ns |
+| Hold at every corner, both modes | >= 0 | +0.030 ns worst (fast corner) |
+| Ring clock, 25 MHz, and shift at 25 MHz | met | met |
+| Port budgets, port register skew | 0.5 ns at slow | 0.431 ns on clk, 0.070 ns on ring_clk |
+| Burst to last beam (`bench_burst_cycles`) | <= 8,320 cycles | 8,296 |
+| Latency, read issue to beam (`bench_latency_cycles`) | <= 113, fixed | 102 on every column |
+| Outline | frozen at RTL freeze | die 2313.12 x 1542.24 um, 3,567,386 um2 (locked goal met) |
+| Outline aspect, starting utilization | 1.5:1, 53% | 1.4998, 53.00% |
+| Cells | about 32,000 (ceiling 64,000) | 41,902 without buffers and ties |
+| Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1, none above |
+| Routing, antennas | clean | 0 opens, 0 shorts, 0 rule violations, 0 antenna nets |
+| Slew, capacitance, fanout | Liberty limits | all met; worst SRAM output 10.44 fF against 64 fF |
+| Crossings | every one listed and bounded | all listed and bounded |
+| Scan | four chains, full scan | four chains of 1,337 to 1,338 flops, shift simulation and chain file pass |
+| Static IR drop | <= 3% per rail | 0.058% VSS, 0.065% VDD |
+| Idle power | <= 15% of full load | 6.85% (2.851 mW idle, 41.613 mW busy) |
+| Clock tree budget | skew <= 0.971 ns, insertion <= 4.855 ns | skew 0.736 ns clk, 0.103 ns ring_clk; insertion at most 4.198 ns |
+| DRC (kit deck, no waiver) | clean | 0 markers of the main deck; the extra rules in their own run: 0 markers of 862 rules (run F3, same layout) |
+| LVS | clean | 0 opens, 0 shorts, 0 port faults; 207,843 instances, 55,307 nets, 170 ports compared |
 
-Bench, coverage (over 90% of lines and branches) and mutants come from the
-same run. The power figure of the sign-off command is 39.73 mW over the whole
-workload at the typical corner.
+Bench, coverage (99.8% of lines, 99.0% of branches) and mutants come from
+the same run. The power figure of the sign-off command is 40.15 mW over the
+whole workload at the typical corner.
 
-Known weaknesses, each written up in runs/signoff_f2.rst (section 6): the
-SRAM data outputs are within 6% of their load limit, hold at the fast
-corner keeps 31 ps, and the clock tree stage's leaf lift reaches only
-nets whose loads are all register clock pins (run L1, runs/lift_l1.rst).
+## What is closed and what is open
+
+Closed in release 1.0:
+- Every SRAM data output drives its capture register from beside the pin.
+  The worst output load fell from 60.51 fF (run F2) to 10.44 fF, because
+  placement moves each capture register to its pin after global placement
+  (runs/capture_p12.rst).
+- The outline is fixed in the flow and in the locked limits.
+- The design review's serious findings R1 to R4, and S1 to S3, are planted
+  as faults that the bench must catch (doc/design_review.rst), and the
+  sign-off command's faults check catches all eight.
+- Standalone hand-off constraints, a scan chain file and committed release
+  views (below).
+
+Open, each written up in runs/signoff_f4.rst (section 6) and
+doc/verification.rst:
+- Hold at the fast corner keeps +0.030 ns, the margin that the repair
+  after routing aims at.
+- The kit's density rules are not part of the configuration, and the block
+  has no metal fill, so the chip's fill must cover it. The kit's extra DRC
+  rules are left out of the design's configuration too, as the release bars
+  leave them out above 10,000 cells. They ran on their own with `make
+  signoff-extra-rules` on F3's GDS, which differs from F4's only in time
+  stamps, and found no marker (runs/signoff_f4.rst, section 5).
+- The cell count is 41,902 against the planning estimate of about 32,000.
+- The equivalence and RTL checks compare with scan held off. Scan is covered
+  by the scan shift simulation.
+- The clk port registers lie within 0.431 ns of the mean clock arrival,
+  against 0.5 ns, up from 0.388 ns in F2, because the capture registers'
+  branch made the whole clk tree later (runs/signoff_f4.rst, section 3).
+- The sign-off command starts only for the root user on this machine,
+  because its interpreter lies in a folder that other users can't enter,
+  so .ci/run passes only as root. It stops with a plain message otherwise.
+
+## Hand-off views
+
+`make views` writes the views below into build/monza_ddp/views from the
+final database and GDS, one OpenROAD session for the layout, one for each
+mode's constraints and one for each corner's timing model. `make
+views-check` holds them to the database, reads the netlist, the SPEF, the
+Liberty and the hand-off SDC in a bare OpenSTA session without any tool
+file, times both modes at slow and fast, and requires setup and hold within
+25 ps of the sign-off command's. `make views-release` copies the LEF and
+the timing models into views/, which is committed, and the sign-off check
+`rebuilt` holds them equal to those of every build.
+
+| File | Contents |
+|---|---|
+| `monza_ddp.lef` | Abstract with pins and obstructions (committed in views/) |
+| `monza_ddp_slow.lib`, `monza_ddp_fast.lib` | Functional timing models at slow and fast (committed in views/) |
+| `monza_ddp.v`, `monza_ddp.pg.v` | Scan-inserted netlist, without and with supply connections |
+| `monza_ddp.spef`, `monza_ddp_slow.spef`, `monza_ddp_fast.spef` | Parasitics, nominal and scaled for each corner |
+| `monza_ddp_func.sdc`, `monza_ddp_shift.sdc` | Standalone constraints with each port budget referenced to a register clock pin |
+| `monza_ddp_scan_chains.txt` | The four chains in shift order, lockup latches and shift pin values |
+| `monza_ddp.gds` | Layout |
 
 ## Layout
 
@@ -86,14 +129,15 @@ nets whose loads are all register clock pins (run L1, runs/lift_l1.rst).
 | tb/ | Self-checking block testbench (twelve runs) |
 | model/ | Bit-exact Python reference model, its tests and the case generator |
 | tests/cases/ | Bench stimulus and expected beams, generated by model/make_cases.py |
+| tests/faults/ | The design review's findings as patches that the faults check plants |
 | constraints/ | SDC for the `func` and `shift` modes, and the flow's copy |
 | flow/ | Synthesis settings and the project's own Tcl stages |
 | mk/ | Make fragments for the hand-off views, the clock tree check and the idle power check |
 | scripts/ | The project's own checks: floorplan and scan targets, scan shift, four-state, idle power, clock tree, views |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
-| doc/ | Specification, interface, design review, verification |
-| doc/integration.rst | Integration notes for the chip: views, pins, power, clocks, resets, test and layout |
-| runs/ | Run table, run records, the sign-off record and the layout picture |
+| views/ | Release views (LEF, slow and fast Liberty), generated by `make views-release` |
+| doc/ | Specification, interface, design review, verification and integration notes |
+| runs/ | Run table, run records, the sign-off record and the layout pictures |
 
 ## Tools
 
@@ -101,7 +145,9 @@ The project needs the installed tools: `signoff` (the sign-off command, which
 judges the design and is required), Yosys with read_slang, OpenROAD and
 OpenROAD-flow-scripts with the ihp-sg13g2 platform, KLayout, Verilator, Icarus
 Verilog, Python 3 with numpy, and pytest (installed by .ci/run from
-model/requirements.txt).
+model/requirements.txt into a Python environment of the build folder).
+.ci/run installs Icarus Verilog and Verilator from Debian's packages where
+the PATH has neither.
 
 ## Building
 
@@ -112,15 +158,16 @@ checkout is temporary. `make signoff` builds everything from synthesis on.
 |---|---|
 | `make ci` | The landing checks: model tests, bench, coverage and mutants, a four-state simulation, the flow through placement, the floorplan check (and its failure on a bad input), the flow guards on bad inputs, and `signoff run --early` |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving a database under build/monza_ddp |
-| `make stitch`, `make cts`, `make route`, `make gds` | Scan stitching, clock tree, routing with timing repair on the extracted routes, and the GDS |
-| `make signoff` | The sign-off command on the final layout, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make signoff-extra-rules` | The kit's extra DRC rules (its maximal deck), which the design's sign-off configuration leaves out, on the same layout; single-threaded parts that take hours |
-| `make views`, `make views-check` | LEF, Liberty at slow and fast (one session a corner), netlists, SPEF, SDC and GDS in build/monza_ddp/views, and their agreement check |
+| `make stitch`, `make cts`, `make route`, `make gds` | Scan stitching with the scan chain file, clock tree, routing with timing repair on the extracted routes, and the GDS |
+| `make signoff` | The hand-off views, then the sign-off command on the final layout beside the project's own checks, then the views check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff-extra-rules` | The kit's extra DRC rules (its maximal deck), which the design's sign-off configuration leaves out, on the same layout; single-threaded parts that take over an hour |
+| `make views`, `make views-check` | The hand-off views in build/monza_ddp/views, and their check |
+| `make views-release` | Copies the LEF and the timing models of a clean checkout's build into views/ |
 | `make idle-power` | Idle-to-busy standard-cell power from a gate-level run of the workload |
 | `make clock-tree` | Insertion delay, skew and root gate enable slack at slow and fast |
-| `make scan-shift`, `make four-state` | The own scan shift and four-state simulations |
-| `make check-floorplan` | Floorplan and scan targets on a placed or final database |
-| `make picture` | runs/monza_ddp_place.png from the placed database |
+| `make scan-shift`, `make four-state` | The own scan shift (with the scan chain file) and four-state simulations |
+| `make check-floorplan` | Floorplan, outline and scan targets on a placed or final database |
+| `make picture`, `make picture-final` | runs/monza_ddp_place.png and runs/monza_ddp_final.png |
 | `python3 model/make_cases.py` | Regenerates tests/cases |
 
 Each own check has a `-fails` twin that runs it on a generated bad input and

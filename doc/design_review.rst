@@ -96,15 +96,16 @@ to a copy of the project and passes only when that bench run fails there.
      - Minor
      - SRAM clock pins hang on their bank's branch of the register tree.
        About 720 hold cells are budgeted.
-     - Clock tree runs C1, C3 and C6 in runs/: SRAM read slack 1.031 ns,
-       0.768 ns and 1.940 ns at the slow corner, 150, 242 and 150 cells
-       added by repair after the tree; hold met at every corner in the
-       sign-off runs F1 and F2
+     - Clock tree runs C1, C3, C6 and C10 in runs/: SRAM read slack
+       1.031 ns, 0.768 ns, 1.940 ns and 2.029 ns at the slow corner, 150,
+       242, 150 and 169 cells added by repair after the tree; hold met at
+       every corner in the sign-off runs F1, F2 and F4
    * - R12
      - The outline was sized before scan replacement, giving 55.4% in place
        of 53%.
      - Minor
-     - The outline is computed from the scan-replaced netlist.
+     - The outline was computed from the scan-replaced netlist at RTL
+       freeze, and the flow now takes it as fixed settings.
      - Floorplan check in CI
    * - R13
      - The reset bypass of scan mode fails the reset crossing rule in shift.
@@ -112,7 +113,7 @@ to a copy of the project and passes only when that bench run fails there.
      - The reset crossing entries are limited to ``func``, and ``shift`` has
        entries of its own.
      - Crossings check of the sign-off command on the routed layouts R1,
-       F1 and F2 (passes in ``func``; ``shift`` only shifts the chains)
+       F1, F2 and F4 (passes in ``func``; ``shift`` only shifts the chains)
    * - S1
      - Shadow writes and ARM in seven consecutive ring cycles while a commit
        finishes: S0 and S1 are refused, the rest and ARM accepted, and a mix

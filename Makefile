@@ -346,28 +346,60 @@ four-state-fails:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# The sign-off command on the final layout, with the project's own checks
-# and the hand-off views made beside it on the same build. Every part runs,
-# and the target fails if any part fails. SIGNOFF_ARGS passes options such
-# as --record.
+# The sign-off command on both releases, each with the project's own checks
+# and its hand-off views: release 1.0, the layout that the frozen flow
+# builds, and release 1.1, the port buffer ECO on that layout (mk/eco.mk).
+# Once release 1.0's GDS is built, the two parts run side by side, and the
+# ECO runs within the second. Every part runs, and the target fails if any
+# part fails. SIGNOFF_ARGS passes options such as --record to both runs.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
 SIGNOFF_LOG   = $(BUILD_DIR)/logs/signoff_run.log
+SIGNOFF_10_LOG = $(BUILD_DIR)/logs/signoff_release_1.0.log
 
-# The views come first, because the sign-off command holds the committed
-# release views to them, and their check comes last, because it compares
-# them with the sign-off command's figures.
+.PHONY: signoff-1.0 signoff-1.1
+
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 > $(SIGNOFF_10_LOG) 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	wait $$part || status=1; \
+	echo "=== Release 1.0 ==="; cat $(SIGNOFF_10_LOG); \
+	exit $$status
+
+# Release 1.0. The views come first, because the sign-off command holds the
+# committed release views to them, and their check comes last, because it
+# compares them with the sign-off command's figures. No target here has a
+# file prerequisite, so that nothing is rebuilt beside the ECO.
+signoff-1.0:
+	@test -f $(BUILD_DIR)/6_final.gds || { echo "SIGNOFF FAIL: no layout $(BUILD_DIR)/6_final.gds"; exit 1; }
+	@status=0; \
 	$(MAKE) --no-print-directory views || { echo "OWN CHECK FAILED: views"; status=1; }; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
-	for check in "check-floorplan CHECK_STAGE=6_final.odb" four-state \
-	             "scan-shift SCAN_DATABASE=$(BUILD_DIR)/6_final.odb" \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	CHECK_DATABASE=$(BUILD_DIR)/6_final.odb CHECK_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl \
+	    || { echo "OWN CHECK FAILED: check-floorplan"; status=1; }; \
+	for check in four-state "scan-shift SCAN_DATABASE=$(BUILD_DIR)/6_final.odb" \
 	             idle-power clock-tree; do \
 	    $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	wait $$run || status=1; \
 	$(MAKE) --no-print-directory views-check || { echo "OWN CHECK FAILED: views-check"; status=1; }; \
 	cat $(SIGNOFF_LOG); \
+	exit $$status
+
+# Release 1.1: the ECO, its GDS and views, the sign-off command on its
+# configuration, its own checks and the pin targets.
+ECO_SIGNOFF_CONFIG = signoff/monza_ddp_eco.toml
+ECO_SIGNOFF_LOG    = $(BUILD_DIR)/logs/signoff_run_eco.log
+
+signoff-1.1: eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory views-eco || { echo "OWN CHECK FAILED: ECO views"; status=1; }; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_LOG) 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory signoff-eco-checks || status=1; \
+	wait $$run || status=1; \
+	$(MAKE) --no-print-directory views-check-eco || { echo "OWN CHECK FAILED: ECO views-check"; status=1; }; \
+	cat $(ECO_SIGNOFF_LOG); \
 	exit $$status
 
 # The kit's extra DRC rules, which the design's run leaves out, on the same
@@ -387,6 +419,7 @@ signoff-extra-rules: $(BUILD_DIR)/6_final.gds
 include mk/views.mk
 include mk/clock_tree.mk
 include mk/idle_power.mk
+include mk/eco.mk
 
 # ---------------------------------------------------------------------------
 # Clean

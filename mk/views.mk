@@ -228,7 +228,8 @@ views-check-sdc-fails:
 # The abstract and the timing models are committed in views/ at the root,
 # where the sign-off check rebuilt holds them equal to those of the build.
 # Only views written from a clean checkout are released.
-RELEASE_DIR   = views
+RELEASE_DIR  ?= views
+RELEASE_NAME ?= 1.1
 RELEASE_FILES = $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib
 
 views-release:
@@ -237,19 +238,20 @@ views-release:
 	done
 	@commit=$$(sed -n 's/.* at commit \([0-9a-f]\{40\}\)\.$$/\1/p' $(VIEWS_DIR)/README.txt); \
 	test -n "$$commit" || { echo "VIEWS RELEASE FAIL: $(VIEWS_DIR)/README.txt names no clean commit"; exit 1; }; \
-	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && \
+	mkdir -p $(RELEASE_DIR) && rm -f $(addprefix $(RELEASE_DIR)/,$(RELEASE_FILES) README.rst) && \
 	cp $(addprefix $(VIEWS_DIR)/,$(RELEASE_FILES)) $(RELEASE_DIR)/ && \
 	printf '%s\n' "$$VIEWS_RELEASE_README" | sed "s/@COMMIT@/$$commit/" > $(RELEASE_DIR)/README.rst && \
 	! grep -n '@' $(RELEASE_DIR)/README.rst && \
 	echo "Released $(RELEASE_FILES) of commit $$commit into $(RELEASE_DIR)"
 
 define VIEWS_RELEASE_README
-Release views
-=============
+Release $(RELEASE_NAME) views
+=================
 
 The files in this folder are the abstract and the timing models by which a
-chip team places and times the $(DESIGN_NAME) block. They were written by
-``make views`` from the final layout of commit @COMMIT@
+chip team places and times release $(RELEASE_NAME) of the $(DESIGN_NAME) block.
+They were written by ``make views`` from the final layout in
+$(BUILD_DIR) at commit @COMMIT@
 and copied here by ``make views-release``, and are not edited by hand. The
 sign-off check ``rebuilt`` holds them equal to the views of every build,
 with Liberty figures within 1% or 0.5 ps.
@@ -268,7 +270,7 @@ $(DESIGN_NAME)_fast.lib       functional timing model at the fast corner
 =======================  ====================================================
 
 The netlists, the parasitics, the hand-off constraints and the layout are
-written beside them in build/$(DESIGN_NAME)/views, whose README.txt
+written beside them in $(VIEWS_DIR), whose README.txt
 describes each file.
 endef
 export VIEWS_RELEASE_README

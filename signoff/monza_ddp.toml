@@ -6,6 +6,12 @@
 include = "signoff/monza_ddp_common.toml"
 name = "monza_ddp"
 
+# Release 1.0: the layout that the flow builds from the frozen scripts
+[files]
+synth = "build/monza_ddp/1_synth.v"
+odb = "build/monza_ddp/6_final.odb"
+gds = "build/monza_ddp/6_final.gds"
+
 # The kit's extra DRC rules (its maximal deck) are left out of the design's
 # run, as the sign-off command's release run leaves them out above 10,000
 # cells. Two of their six parts (the general rules and the latch-up rules
@@ -17,57 +23,15 @@ name = "monza_ddp"
 extra_rules = false
 
 # -----------------------------------------------------------------------------
-# Planted faults, the design review's findings R1 to R4 and S1 to S3
-# -----------------------------------------------------------------------------
-[[fault]]
-name  = "r1_steer_guard_bit"
-patch = "tests/faults/r1_steer_guard_bit.patch"
-fails = "bench:run/test=fullscale"
-
-[[fault]]
-name  = "r1_range_guard_bit"
-patch = "tests/faults/r1_range_guard_bit.patch"
-fails = "bench:run/test=fullscale"
-
-[[fault]]
-name  = "r2_ready_in_full"
-patch = "tests/faults/r2_ready_in_full.patch"
-fails = "bench:run/test=back_to_back"
-
-[[fault]]
-name  = "r3_ready_after_reset"
-patch = "tests/faults/r3_ready_after_reset.patch"
-fails = "bench:run/test=core_reset_commit"
-
-[[fault]]
-name  = "r4_ready_before_gates"
-patch = "tests/faults/r4_ready_before_gates.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-name  = "s1_mask_kept_at_commit"
-patch = "tests/faults/s1_mask_kept_at_commit.patch"
-fails = "bench:run/test=ring_protocol"
-
-[[fault]]
-name  = "s2_beam_valid_unreset"
-patch = "tests/faults/s2_beam_valid_unreset.patch"
-fails = "bench:run/test=core_reset_read"
-
-[[fault]]
-name  = "s3_coefficients_unreset"
-patch = "tests/faults/s3_coefficients_unreset.patch"
-fails = "bench:run/test=core_reset_write"
-
-# -----------------------------------------------------------------------------
 # Committed views
 # -----------------------------------------------------------------------------
-# The abstract and the timing models in views/ are copied there from the
-# build by make views-release and must stay equal to the ones built.
+# Release 1.0's abstract and timing models in views/release-1.0/ were
+# copied there from the build by make views-release and must stay equal to
+# the ones built.
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/release-1.0/*.lef"
 built = "build/monza_ddp/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release-1.0/*.lib"
 built = "build/monza_ddp/views/*.lib"

@@ -60,19 +60,22 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(ECO_KLAYOUT_TECH) $(BUILD_DIR)/
 # ---------------------------------------------------------------------------
 
 # The views targets of mk/views.mk, run on the ECO's build folder. They read
-# only the final database, GDS and scan chain file there.
+# only the final database, GDS and scan chain file there. The database and
+# GDS are named on the command line, because this make exports release
+# 1.0's database to its sub-makes.
 ECO_SIGNOFF_REPORT = build/signoff/$(DESIGN_NAME)_eco/report.json
+ECO_VIEWS_FILES    = BUILD_DIR=$(ECO_DIR) VIEWS_DATABASE=$(ECO_DIR)/6_final.odb VIEWS_GDS=$(ECO_DIR)/6_final.gds
 
 views-eco:
-	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR)
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_FILES)
 
 views-check-eco:
-	$(MAKE) --no-print-directory views-check BUILD_DIR=$(ECO_DIR) VIEWS_SIGNOFF=$(ECO_SIGNOFF_REPORT)
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_FILES) VIEWS_SIGNOFF=$(ECO_SIGNOFF_REPORT)
 
 # Release 1.1's abstract and timing models go to views/, and release 1.0's
 # to views/release-1.0/.
 views-release-eco:
-	$(MAKE) --no-print-directory views-release BUILD_DIR=$(ECO_DIR) RELEASE_DIR=views RELEASE_NAME=1.1
+	$(MAKE) --no-print-directory views-release $(ECO_VIEWS_FILES) RELEASE_DIR=views RELEASE_NAME=1.1
 
 views-release-1.0:
 	$(MAKE) --no-print-directory views-release RELEASE_DIR=views/release-1.0 RELEASE_NAME=1.0

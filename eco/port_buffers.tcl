@@ -254,6 +254,11 @@ set hold_before  [format "%.3f" [worst_slack -min -corner fast]]
 # Buffers
 # ---------------------------------------------------------------------------
 
+# The global router routes again only the nets that change after this
+# point, so every edit comes after it. A port net made before it was left
+# without a route in a trial, and its buffer without a connection to the pin.
+global_route -start_incremental
+
 set new_cells {}
 set touched [dict create]
 set removed_fill 0
@@ -352,7 +357,6 @@ write_db [file join $eco_dir eco_1_place.odb]
 # Incremental route
 # ---------------------------------------------------------------------------
 
-global_route -start_incremental
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -400,6 +404,18 @@ while {$antenna_rounds < 3 && [check_antennas] > 0} {
     detailed_route -output_drc $drc_file -verbose 1
 }
 set router_violations [router_markers $drc_file]
+
+# Every net that the ECO changed must have its wires now.
+set unrouted {}
+dict for {name net} $touched {
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted $name
+    }
+}
+if {[llength $unrouted] > 0} {
+    write_db [file join $eco_dir eco_3_unrouted.odb]
+    error "the detailed route left these ECO nets without wires: $unrouted"
+}
 
 # ---------------------------------------------------------------------------
 # Fill and supplies

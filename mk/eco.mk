@@ -16,6 +16,10 @@ export ECO_DIR
 ECO_INPUTS = eco/port_buffers.tcl flow/load.tcl flow/stage_report.tcl $(FLOW_SDC) \
              $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
 
+# The build rules stand only while the ECO's folder differs from the build
+# folder: the views targets below run sub-makes with BUILD_DIR set to it.
+ifneq ($(abspath $(ECO_DIR)),$(abspath $(BUILD_DIR)))
+
 $(ECO_DIR)/signature.sig: $(BUILD_DIR)/6_final.odb FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(ECO_INPUTS) | sed 's,  $(BUILD_DIR)/,  release/,'; echo '$(SETTINGS) $(NUM_CORES)'; } > $@.new
@@ -54,6 +58,8 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(ECO_KLAYOUT_TECH) $(BUILD_DIR)/
 		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/logs/6_gds.log 2>&1 \
 		|| { tail -30 $(ECO_DIR)/logs/6_gds.log; exit 1; }
 	@grep -E "ERROR|All LEF cells|orphan" $(ECO_DIR)/logs/6_gds.log
+
+endif
 
 # ---------------------------------------------------------------------------
 # Views of the ECO's layout

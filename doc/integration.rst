@@ -13,29 +13,64 @@ samples from the deramp front end on its west edge, sends beams to the
 range-FFT block from its east edge, and is set up by the payload controller
 over the register ring on its south edge.
 
-Every figure in this document names the run that measured it. The figures
-come from run F3, the layout in which each SRAM's 32 capture registers sit
-beside its data pins. F3 was routed in a working build, and its views were
-written by ``make views`` at commit 93165e0. Release 1.0 is commit 93165e0,
-and its release run F4 rebuilt the block from a clean checkout of it. F4's
-final database is byte-identical to F3's, its GDS differs only in time
-stamps, and all its sign-off figures equal those of F3's sign-off run, so
-every F3 figure below is also the release's. A figure that F3 did not
-measure is taken from run F2 and names it.
+Every figure in this document names the run that measured it.
 
-The table lists the runs behind the block and its release.
+Two releases stand. **Release 1.1**, commit 4e785c9, is the one to
+integrate. It is release 1.0's routed layout with one buffer added beside each of the three input
+pins whose first cell lay far inside the block (section 3.3), made by a
+scripted ECO on release 1.0's final database (``make eco``, eco/ and
+mk/eco.mk). The ECO moved, removed or resized no cell of release 1.0 but
+seven fill cells, which made room for the buffers, and routed again only
+the six nets that the buffers split. Release 1.1's
+whole run is F5, ``make signoff`` on a clean checkout of its commit, which
+rebuilt release 1.0, ran the ECO, and in which the sign-off command passed
+both releases. Release 1.1's idle power check timed out in F5 on a loaded
+machine and passed when run again alone (runs/signoff_f5.rst, section 4).
+
+**Release 1.0** is commit 93165e0, whose layout the frozen flow still
+builds (``make gds``, into build/monza_ddp). Its figures come from run F3,
+the layout in which each SRAM's 32 capture registers sit beside its data
+pins. F3 was routed in a working build, and its views were written by
+``make views`` at commit 93165e0. Release 1.0's release run F4 rebuilt the
+block from a clean checkout. F4's final database is byte-identical to F3's,
+its GDS differs only in time stamps, and all its sign-off figures equal
+those of F3's sign-off run. F5 rebuilt the same release 1.0 database again
+and its sign-off figures are F4's.
+
+Sections 3.3 and 9 give release 1.1's figures, from F5. Elsewhere a figure
+is release 1.0's (F3, or F2 where it says so) and holds for release 1.1
+too, but for the differences that the list below gives from F5. A figure
+that F3 did not measure is taken from run F2 and names it.
+
+* Three more cells (``eco_port_buf_*``, section 3.3) and three more nets:
+  55,096 standard cells without fill, and in LVS 207,844 instances (7
+  fill cells out and 5 in) and 55,310 nets (F5).
+* The pin capacitances and the port hold and setup slacks of
+  ``smp_first``, ``smp_valid`` and ``ring_in_addr[2]`` (section 3.3). The
+  worst path from a port is now the one from ``smp_first``, with
+  +1.407 ns at slow in the ECO stage's report.
+* The timing models' session slacks of section 2.2, as the second table
+  there gives.
+* Power, IR drop, idle ratio and clock tree figures as the release 1.1
+  column of runs/signoff_f5.rst gives them; each lies within 0.1% of
+  release 1.0's.
+
+The table lists the runs behind the block and its releases.
 
 =====================================  =============================================  ==================
 Item                                   Value                                          Run
 =====================================  =============================================  ==================
-Layout (final database and GDS)        Routing stage R7 on the clock tree C9          F3
-Hand-off views                         ``make views``, commit 93165e0                 F3
-Release views (views/)                 ``make views-release``, LEF and Liberty        F3
-Sign-off command, design's run         SIGNOFF PASS, 32 checks                        F3
-Views check                            VIEWS CHECK PASS                               F3
-Sign-off command, release 1.0          SIGNOFF PASS, 31 checks, ``make signoff``      F4 (SO6), 93165e0
-Sign-off command, release run          ``signoff run ... --release``, SIGNOFF PASS    F4 (SO7)          
+Release 1.0 layout                     Routing stage R7 on the clock tree C9          F3
+Release 1.0 views                      ``make views``, commit 93165e0                 F3
+Release 1.0 sign-off, design's run     SIGNOFF PASS, 32 checks                        F3
+Release 1.0, ``make signoff``          SIGNOFF PASS, 31 checks                        F4 (SO6), 93165e0
+Release 1.0, release run               ``signoff run ... --release``, SIGNOFF PASS    F4 (SO7)
 Kit's extra DRC rules, own run         0 markers of 862 rules, 5,383 s                F3
+Release 1.1 extra DRC rules, own run   0 markers of 862 rules, 6,965 s                E3
+Release 1.1 layout                     ECO stage E4 on release 1.0's database         F5
+Release 1.1 views (views/)             ``make views-release-eco``, LEF and Liberty    E3, 272febd
+Release 1.1 and 1.0, ``make signoff``  SIGNOFF PASS for both configurations           F5 (SO10, SO11), 4e785c9
+Release 1.1, release run               ``signoff run ... --release``, SIGNOFF PASS    F5 (SO12)
 =====================================  =============================================  ==================
 
 The die and core outline has been fixed in the flow's settings since the RTL
@@ -50,9 +85,11 @@ floorplan check of F3 held the die to 2313.12 x 1542.24 um and the core to
 2.1 Files
 ---------
 
-``make views`` writes the views below into build/monza_ddp/views. The
-folder's README.txt names the database, the GDS and the commit that they
-were written from, and the reference pins of the hand-off constraints.
+``make views`` writes the views below into build/monza_ddp/views for release
+1.0, and ``make views-eco`` into build/monza_ddp_eco/views for release 1.1.
+Each folder's README.txt names the database, the GDS and the commit that
+they were written from, and the reference pins of the hand-off
+constraints.
 
 =============================  ===========================================================
 File                           Contents
@@ -74,15 +111,21 @@ File                           Contents
 ``README.txt``                 Origin of the files and the reference pins
 =============================  ===========================================================
 
-The abstract and the two timing models are also committed in views/ at the
-root of the repository, where the chip can take them without a build.
-``make views-release`` copies them there from a views folder whose
-README.txt names a clean commit. The sign-off check ``rebuilt`` holds them
-equal to the views of every build, with Liberty figures within 1% or 0.5 ps.
-The committed files are F3's, byte for byte, and the ``rebuilt`` check of
-F3's sign-off run passed. Their README.rst names commit a789b9c, where F3's
-views were first written, and the views written again at commit 93165e0
-are the same.
+The abstract and the two timing models are also committed at the root of
+the repository, where the chip can take them without a build: release
+1.1's in views/ and release 1.0's in views/release-1.0/. ``make
+views-release-eco`` and ``make views-release-1.0`` copy them there from a
+views folder whose README.txt names a clean commit, and each folder's
+README.rst names that commit. The sign-off check ``rebuilt`` of each
+release's configuration holds its files equal to the views of its own
+build, with Liberty figures within 1% or 0.5 ps. Release 1.0's files are
+F3's, byte for byte, written first at commit a789b9c and again, the same,
+at 93165e0. Release 1.1's were written at commit 272febd from the ECO
+layout of the working build (run E3), and F5's ``rebuilt`` check found its
+own build's views equal to them. The two releases' LEF files are
+identical. Their slow timing models differ in the three ports' figures,
+and by at most 0.00103 in any other figure (ns or pF; ``smp_i[12]``), on
+ports whose wires run beside the rerouted nets.
 
 2.2 How they are built
 ----------------------
@@ -129,18 +172,22 @@ supplies appear as plain input pins. Scan shift timing must therefore be
 taken from the netlist, the corner SPEF and the shift constraints. The
 models were written from the functional constraints without
 ``set_driving_cell``, and the sessions that wrote them report the slacks
-below (F3).
+below for each release (release 1.0 in F3, release 1.1 in F5).
 
-========  ====================  ====================
-Corner    Worst setup slack     Worst hold slack
-========  ====================  ====================
-slow      +1.243 ns             +0.094 ns
-fast      +3.955 ns             +0.008 ns
-========  ====================  ====================
+========  =========  ====================  ====================
+Release   Corner     Worst setup slack     Worst hold slack
+========  =========  ====================  ====================
+1.0       slow       +1.243 ns             +0.094 ns
+1.0       fast       +3.955 ns             +0.008 ns
+1.1       slow       +1.243 ns             +0.247 ns
+1.1       fast       +3.919 ns             +0.030 ns
+========  =========  ====================  ====================
 
-The fast hold slack is below that of sign-off (+0.030 ns) because the
-inputs have no driving cell here. Its path starts at ``smp_valid``
-(section 3.3).
+In release 1.0 the fast hold slack was below that of sign-off (+0.030 ns)
+because the inputs have no driving cell here, and its path started at
+``smp_valid``. In release 1.1 the buffer beside that pin lifts the path,
+and the worst hold of the fast model session is that of sign-off, on a
+path inside the block (section 3.3).
 
 2.3 Reference pins
 ------------------
@@ -263,7 +310,10 @@ port starts at ``smp_first`` and ends at ``u_writer.position[12]``, with
 +1.334 ns at slow in the routing stage's report, and it is the worst path of
 all at the typical and fast corners. The output nearest to its hold budget
 is ``beam_meta_valid``, with +0.109 ns at fast, and the output nearest to
-its setup budget is ``beam_meta_last``, with +3.118 ns at slow.
+its setup budget is ``beam_meta_last``, with +3.118 ns at slow. In release
+1.1 the path from ``smp_first`` keeps +1.407 ns at slow in the ECO stage's
+report, with the buffer beside the pin (section 3.3), and the worst path of
+the block is unchanged.
 
 3.3 Drivers and loads
 ---------------------
@@ -271,35 +321,67 @@ its setup budget is ``beam_meta_last``, with +3.118 ns at slow.
 Sign-off drives every input from an ``sg13g2_buf_4`` and loads every output
 with 10 fF, and the hand-off constraints carry both. A weaker driver or a
 larger load is outside what was signed off, and the chip must time it with
-the timing models. Every output pin is driven by a buffer, and every input
-pin meets a buffer or a delay cell, with no logic between. The delay cells
-(``sg13g2_dlygate4sd3_1``) were added by hold repair on ``smp_i``,
-``smp_q`` and ``scan_in[3]``. The pin capacitances of the slow model include
-the wire inside the block, and are given below (F3).
+the timing models.
+
+In release 1.1 each input pin other than ``clk`` and ``ring_clk`` meets one
+cell input, a buffer or a delay cell, within 50 um of the pin, with no
+logic between, and each output pin is driven by a buffer within 50 um of
+it. ``make check-ports`` measures this on the final database, with the pin
+capacitance from the slow timing model and hold from every input at fast,
+and F5's own check printed::
+
+  PASS  input pin capacitance <= 20 fF           77 inputs, worst smp_first 13.0 fF
+  PASS  first cell <= 50 um from pin             77 inputs and 89 outputs, worst beam_q[13] 49.4 um
+  PASS  hold_func_driven from inputs >= 0        worst 0.072 ns
+  PASS  hold_func_ideal from inputs >= 0         worst 0.064 ns
+  PASS  hold_shift_driven from inputs >= 0       worst 0.072 ns
+  PASS  hold_shift_ideal from inputs >= 0        worst 0.064 ns
+
+The same check rejects release 1.0 (``make check-ports-fails``). The delay
+cells (``sg13g2_dlygate4sd3_1``) were added by hold repair on ``smp_i``,
+``smp_q`` and ``scan_in[3]`` in release 1.0. The pin capacitances of the
+slow model include the wire inside the block, and are given below (F5).
 
 ============================================  ====================
 Ports                                         Capacitance, slow
 ============================================  ====================
 ``clk``, ``ring_clk``                         29.8 fF, 28.6 fF
-Most inputs                                   3.2 to 8.3 fF
-``ring_in_addr``                              4.3 to 56.0 fF
-``smp_valid``                                 88.3 fF
-``smp_first``                                 203.4 fF
+Other inputs                                  3.2 to 8.3 fF
+``smp_first``, ``smp_valid``                  13.0 fF, 11.1 fF
+``ring_in_addr[2]``                           6.5 fF
 Outputs, seen from the pin                    1.5 to 7.0 fF
 ============================================  ====================
 
-``smp_first`` and ``smp_valid`` run far into the block before their first
-buffer (an ``sg13g2_buf_8`` 1,026 um and an ``sg13g2_buf_16`` 576 um east of
-the west edge in F3), which makes their capacitance large. The deramp front
-end's drivers for these two pins should be sized for it. ``ring_in_addr[2]``
-reaches its buffer about 270 um east of its pin. ``smp_first`` and
-``ring_in_addr[2]`` also carry an antenna diode (``sg13g2_antennanp``) beside
-that buffer.
+In release 1.0, ``smp_first``, ``smp_valid`` and ``ring_in_addr[2]`` ran far
+into the block before their first cell, and loaded the chip with the
+block's own wire. Release 1.1's ECO put a buffer in the free sites nearest
+each of these pins and gave it every load that the pin had. The table
+compares the two releases; hold is the worst at fast over ``func`` and
+``shift``, with the sign-off driver and without any driving cell, and
+setup the worst path from the port at slow, all from each release's
+hand-off views and constraints in a bare timer: release 1.1 by ``make
+check-ports`` in F5, release 1.0 by ``make check-ports-fails`` on F3's
+layout, which F4 and F5 rebuilt byte for byte.
 
-A driver much faster than an ``sg13g2_buf_4`` erodes hold at the inputs.
-Without a driving cell, the path from ``smp_valid`` to
-``u_sequencer.sample_offered`` keeps only +0.008 ns of hold at fast in the
-model session of F3, against the minimum budget of 0 ns.
+===================  =========================  =================  ===============  ===============  ==============
+Port                 First cell                 Pin cap., slow     Hold, driven     Hold, no driver  Setup, slow
+===================  =========================  =================  ===============  ===============  ==============
+``smp_first``        1.0: 1,228.0 um, buf_8     203.4 fF           +0.114 ns        +0.046 ns        +1.334 ns
+                     1.1: 39.7 um, buf_8        13.0 fF            +0.089 ns        +0.078 ns        +1.407 ns
+``smp_valid``        1.0: 792.8 um, buf_16      88.3 fF            +0.043 ns        +0.006 ns        +1.746 ns
+                     1.1: 28.5 um, buf_8        11.1 fF            +0.072 ns        +0.064 ns        +1.719 ns
+``ring_in_addr[2]``  1.0: 292.3 um, buf_1       56.0 fF            +0.192 ns        +0.168 ns        +16.234 ns
+                     1.1: 25.4 um, buf_4        6.5 fF             +0.234 ns        +0.229 ns        +16.103 ns
+===================  =========================  =================  ===============  ===============  ==============
+
+The distance is from the pin's centre to the first cell's input pin
+(Manhattan). The antenna diodes that release 1.0 had beside the far
+buffers of ``smp_first`` and ``ring_in_addr[2]`` stay there, on the nets
+that the new buffers drive. A driver much faster than an
+``sg13g2_buf_4`` still erodes hold at the inputs, but every input keeps at
+least +0.064 ns at fast without a driving cell, against +0.006 ns in
+release 1.0. The pin capacitance of ``smp_first`` and ``smp_valid`` is the
+buffer's input (8.0 fF) and the 40 um and 29 um of wire to it.
 
 4 Power
 =======
@@ -620,14 +702,16 @@ bank 2) against the Liberty limit of 64 fF in F3, against 60.51 fF in F2.
 9 Weaknesses and open items
 ===========================
 
-The SRAM data output load, the nearest item to a limit in F2 (60.51 fF
-against 64 fF), is no longer among them, because F3 places the capture
-registers at the SRAM pins (section 8). The items below are known and stay
-open.
+Release 1.1 closes the input pin loads of release 1.0: every input other
+than the clocks now meets one cell within 50 um of its pin, with at most
+13.0 fF at slow, and every input keeps at least +0.064 ns of hold at fast
+without a driving cell (section 3.3, F5). The SRAM data output load, the
+nearest item to a limit in F2 (60.51 fF against 64 fF), is no longer among
+the open items either, because F3 places the capture registers at the
+SRAM pins (section 8). The items below are known and stay open.
 
-* Hold at the fast corner keeps 30 ps in both modes (F3).
-* Without a driving cell, the hold path from ``smp_valid`` keeps 8 ps at
-  fast (F3, section 3.3).
+* Hold at the fast corner keeps 30 ps in both modes (F3 and F5). The ECO
+  spent none of it: its paths lie inside the block.
 * The ``clk`` register skew at slow is 0.736 ns against the 0.971 ns budget
   (F3), up from 0.652 ns in F2. The leaf lift now also reaches leaf nets
   that drive tree buffers, but the earliest register
@@ -635,10 +719,12 @@ open.
   lift estimated.
 * The ``clk`` port registers lie within 0.431 ns of the mean arrival at
   slow, against the specification's 0.5 ns (F3, against 0.388 ns in F2).
-* ``smp_first`` and ``smp_valid`` load the chip with 203.4 fF and 88.3 fF
-  at slow (section 3.3).
+* ``beam_q[13]``'s driving buffer lies 49.4 um from its pin, the nearest
+  of all ports to the 50 um target (F5). The ECO did not touch outputs.
 * The power figures are at the typical corner and leave out glitch power,
   and the IR drop is static.
 * Capture timing, ATPG and SRAM test are left to the chip (section 7.3).
 * There is no metal fill, and density is unchecked at block level
-  (section 8).
+  (section 8). The kit's extra DRC rules ran in runs of their own on
+  release 1.0's GDS (F3) and on release 1.1's (E3, the same layout as F5's),
+  with 0 markers of 862 rules each.

@@ -131,7 +131,24 @@ Target                          Bad input                           Expected res
                                                                     shift passes
 ``make four-state-fails``       RTL whose ``beam_valid`` has lost   ``beam_valid`` is unknown after
                                 its reset                           reset
+``make check-ports-fails``      Release 1.0's layout and views,     Pin capacitance (``smp_first``
+                                whose three far inputs the ECO of   203.4 fF) and first cell distance
+                                release 1.1 buffers                 (``smp_first`` 1,228.0 um) fail
 ==============================  ==================================  ==================================
+
+The port pin check (``make check-ports``, scripts/check_ports.py) measures
+release 1.1's final database and views. It reads each input's pin
+capacitance from the slow timing model (at most 20 fF), the distance from
+each input pin to every cell input on its net and from each output pin to
+its driver (at most 50 um, Manhattan, pin centre to pin centre), and the
+worst hold from each input at fast in ``func`` and ``shift``. Hold is timed
+by OpenSTA alone on the views' netlist and fast SPEF, once with the
+hand-off constraints as written (the ``sg13g2_buf_4`` driver) and once with
+every ``set_driving_cell`` removed; it must not be negative. Inputs whose
+hold the constraints leave untimed (the resets' hold is a false path,
+``scan_mode`` and ``scan_en`` are constants, ``scan_in`` is idle in
+``func``) are listed in a note. A missing file, a timer error or warning,
+or an input that the timer does not report fails the check.
 
 5 Results
 =========
@@ -173,7 +190,20 @@ Scan shift with the chain file     Chains of 1,337, 1,338, 1,338 and 1,338      
 Swapped chain file                 Rejected on both netlists (chain 1 flop      F2 netlists
                                    600, 2 of 1,338 positions differ), shift
                                    passed
+Port pins, release 1.1             77 inputs at most 13.0 fF and within 41.0    E3, F5
+                                   um of their first cell, 89 outputs within
+                                   49.4 um of their driver, hold from every
+                                   input at least +0.064 ns at fast without
+                                   a driver and +0.072 ns with one
+Port pins, release 1.0             Rejected: ``smp_first`` 203.4 fF and         F3 (working
+                                   1,228.0 um, ``smp_valid`` 88.3 fF and        build)
+                                   792.8 um, ``ring_in_addr[2]`` 56.0 fF and
+                                   292.3 um
 =================================  ===========================================  ==============
+
+The faults check ran in both releases' configurations in F5, and the scan
+shift simulation with the chain file on release 1.1's final netlist too
+(record of run F5).
 
 6 Misses and weaknesses
 =======================

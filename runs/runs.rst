@@ -61,6 +61,18 @@ C10    16          Clock tree       +0.198      0.000      +0.050     -         
 R8     16          Route, repair    +1.243      0.000      +0.030     0          0      839,062
 SO6    16          Sign-off on R8   +1.243      0.000      +0.030     -          0      839,062
 SO7    16          Release on R8    +1.243      0.000      +0.030     -          0      839,062
+E1     16          ECO on R7, stop  -           -          -          -          60     -
+E2     16          ECO on R7        +1.243      0.000      +0.030     -          0      839,124
+SO8    16          Sign-off on E2   +1.243      0.000      +0.030     -          0 (o)  839,124
+E3     16          ECO on R7        +1.243      0.000      +0.030     -          0      839,124
+SO9    16          Sign-off on E3   +1.243      0.000      +0.030     -          0      839,124
+P16    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C11    16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R9     16          Route, repair    +1.243      0.000      +0.030     0          0      839,062
+SO10   16          Sign-off on R9   +1.243      0.000      +0.030     -          0      839,062
+E4     16          ECO on R9        +1.243      0.000      +0.030     -          0      839,124
+SO11   16          Sign-off on E4   +1.243      0.000      +0.030     -          0      839,124
+SO12   16          Release on E4    +1.243      0.000      +0.030     -          0      839,124
 =====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -113,3 +125,19 @@ The records below give the cause and the decision of each run.
   They repeat P14, C9 and R7 exactly, and R8's final database is
   byte-identical to R7's. SO6 is the sign-off command in that make signoff
   and SO7 its release run on the same layout
+* E1 to E3 and SO8 to SO9: signoff_f5.rst, section 2, the port buffer ECO
+  of release 1.1 on release 1.0's final database (R7, byte-identical to
+  R8) in the working build. E1 was stopped with 61 router markers on the
+  new nets; E2 routed without markers but left the three new port nets
+  unrouted, and its sign-off run SO8 failed routing, parasitics and LVS on
+  them ((o): 3 opens); E3 is the stage as released, whose views are
+  committed in views/, and SO9 its sign-off run in the working build,
+  which failed only record, as release 1.1 had no record yet.
+  The ECO rows' areas are standard-cell area without fill
+* P16, C11, R9, SO10, E4, SO11 and SO12: signoff_f5.rst, the stages of run
+  F5, which is ``make signoff`` on a clean checkout of commit 4e785c9,
+  release 1.1. P16 to R9 rebuild release 1.0 and SO10 signs it off; E4 is
+  the ECO, SO11 release 1.1's sign-off command in that make signoff and
+  SO12 its release run on the same layout. F5's make signoff exited with
+  an error, because release 1.1's idle power check stopped at its time-out
+  on the loaded machine (signoff_f5.rst, section 4)

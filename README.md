@@ -12,39 +12,71 @@ doc/integration.rst.
 
 ![Routed monza_ddp of release 1.0 (run F4), SRAM rows north and south, pipeline across the channel](runs/monza_ddp_final.png)
 
-**Release 1.0** is commit 93165e0. Its release run, F4, is `make signoff
+**Release 1.1** is commit 4e785c9, the block to integrate. It is release
+1.0's routed layout with a buffer beside each of the three input pins whose
+first cell lay far inside the block (`smp_first`, `smp_valid` and
+`ring_in_addr[2]`), made by a scripted ECO on release 1.0's final database
+(`make eco`: eco/port_buffers.tcl and mk/eco.mk). The ECO kept every cell of
+release 1.0 in place and routed again only the six nets that the buffers
+split. Its sign-off configuration, signoff/monza_ddp_eco.toml, holds the
+same locked limits, a `[frozen]` table against release 1.0's final database
+(ports, pins, pin order, outline, logic, placement and clock tree kept) and
+its own goals for the cells added and the nets rerouted. Its release run,
+F5, is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean clone of
+that commit with an empty build folder and an empty HOME. It rebuilt
+release 1.0 from synthesis to GDS (byte-identical to release 1.0's release
+run F4), ran the ECO, and the sign-off command printed **SIGNOFF PASS** for
+both configurations (31 checks for release 1.0, 32 for release 1.1). Every
+project check passed but one: release 1.1's idle power check stopped at its
+own 900 s time-out, on a machine loaded with both sign-off runs and an
+extra DRC run beside it, so make exited with an error. That check passed
+when run again alone on F5's release 1.1 layout (6.85%, 630 s). A whole
+`make signoff` in which every check passes is still owed for release 1.1.
+The sign-off command's release run of release 1.1 (`signoff run
+signoff/monza_ddp_eco.toml --release`, SO12) then ran on the same layout
+and printed SIGNOFF PASS with 33 checks, its record check holding the
+figures to runs/signoff.csv (21 of 21 items). Later commits change only
+run records and documents. The run is written up in runs/signoff_f5.rst.
+
+![West pin edge of release 1.1 (run E3, the same layout as F5's): the new buffers of smp_valid (upper) and smp_first (lower) and their nets highlighted](runs/monza_ddp_eco_west.png)
+
+**Release 1.0** is commit 93165e0. The frozen flow still builds it (`make
+gds`, into build/monza_ddp), and `make signoff` signs it off beside release
+1.1 with signoff/monza_ddp.toml. Its release run, F4, is `make signoff
 NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean clone of that commit with an
 empty build folder, which rebuilt the block from synthesis to GDS and ended
 with **SIGNOFF PASS**: 31 checks passed in `func` and `shift` at
 the slow, typical and fast corners, with the die-area goal of the locked
 limits, DRC, LVS, the planted review faults and the committed views among
-them, and with an empty pending list. Every project check passed as well
-(floorplan and scan targets, four-state, scan shift with the scan chain
-file, idle power, clock tree, views and their bare-timing check). The
-sign-off command's release run (`signoff run signoff/monza_ddp.toml
---release`, SO7) then passed on the same layout with 32 checks, its record
-check holding the figures to runs/signoff.csv (21 of 21 items). Later
-commits change only records and documents, nothing that the flow reads. The run is written up in
-runs/signoff_f4.rst.
+them, and with an empty pending list. The sign-off command's release run
+(SO7) then passed on the same layout with 32 checks (runs/signoff_f4.rst).
+F5 rebuilt the same final database and its release 1.0 figures equal F4's.
+To rebuild release 1.0 as released, check out 93165e0 and run `make
+signoff`; on release 1.1's commit, `make gds` builds the same release 1.0
+database into build/monza_ddp, and `make signoff` signs it off as well.
 
 **RTL freeze.** The RTL is frozen at the content of rtl/ in commit d816140,
-and no change has been made since. The outline is fixed at that freeze: die
-2313.12 x 1542.24 um (3,567,386 um2), core 2292.96 x 1519.56 um, as
-doc/specification.rst (section 6.1) records. The floorplan stage takes it as
-fixed settings, and both the floorplan check and the locked die-area goal
-hold every layout to it.
+and no change has been made since; the ECO needs no RTL change. The outline
+is fixed at that freeze: die 2313.12 x 1542.24 um (3,567,386 um2), core
+2292.96 x 1519.56 um, as doc/specification.rst (section 6.1) records. The
+floorplan stage takes it as fixed settings, and both the floorplan check
+and the locked die-area goal hold every layout to it.
 
 ## Targets
 
-The table holds each target of the specification against its figure from
-the release run F4 (runs/signoff_f4.rst).
+The table holds each target of the specification against its figure for
+release 1.1 from its release run F5 (runs/signoff_f5.rst). Release 1.0's
+figures are in runs/signoff_f4.rst.
 
-| Target | Limit | Measured (F4) |
+| Target | Limit | Measured (release 1.1, F5) |
 |---|---|---|
 | Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | +1.243 ns |
 | Hold at every corner, both modes | >= 0 | +0.030 ns worst (fast corner) |
 | Ring clock, 25 MHz, and shift at 25 MHz | met | met |
 | Port budgets, port register skew | 0.5 ns at slow | 0.431 ns on clk, 0.070 ns on ring_clk |
+| Input pins (ECO target) | at most 20 fF at slow, first cell within 50 um | at most 13.0 fF (smp_first); first cell within 41.0 um |
+| Output pins (ECO target) | driver within 50 um | within 49.4 um |
+| Hold from every input at fast, without a driver | >= 0 | +0.064 ns (with the sign-off driver +0.072 ns) |
 | Burst to last beam (`bench_burst_cycles`) | <= 8,320 cycles | 8,296 |
 | Latency, read issue to beam (`bench_latency_cycles`) | <= 113, fixed | 102 on every column |
 | Outline | frozen at RTL freeze | die 2313.12 x 1542.24 um, 3,567,386 um2 (locked goal met) |
@@ -56,16 +88,29 @@ the release run F4 (runs/signoff_f4.rst).
 | Crossings | every one listed and bounded | all listed and bounded |
 | Scan | four chains, full scan | four chains of 1,337 to 1,338 flops, shift simulation and chain file pass |
 | Static IR drop | <= 3% per rail | 0.058% VSS, 0.065% VDD |
-| Idle power | <= 15% of full load | 6.85% (2.851 mW idle, 41.613 mW busy) |
+| Idle power | <= 15% of full load | 6.85% (2.851 mW idle, 41.614 mW busy), in the check run again alone after F5 |
 | Clock tree budget | skew <= 0.971 ns, insertion <= 4.855 ns | skew 0.736 ns clk, 0.103 ns ring_clk; insertion at most 4.198 ns |
-| DRC (kit deck, no waiver) | clean | 0 markers of the main deck; the extra rules in their own run: 0 markers of 862 rules (run F3, same layout) |
-| LVS | clean | 0 opens, 0 shorts, 0 port faults; 207,843 instances, 55,307 nets, 170 ports compared |
+| DRC (kit deck, no waiver) | clean | 0 markers of the main deck; the extra rules in their own run: 0 markers of 862 rules (E3, same layout) |
+| LVS | clean | 0 opens, 0 shorts, 0 port faults; 207,844 instances, 55,310 nets, 170 ports compared |
+| ECO: cells added, nets rerouted | goals 9 and 6, derived from the plan | 3 and 6 |
 
 Bench, coverage (99.8% of lines, 99.0% of branches) and mutants come from
 the same run. The power figure of the sign-off command is 40.15 mW over the
 whole workload at the typical corner.
 
 ## What is closed and what is open
+
+Closed in release 1.1:
+- Every input other than the clocks meets one cell within 50 um of its
+  pin, and presents at most 13.0 fF at slow. In release 1.0, `smp_first`,
+  `smp_valid` and `ring_in_addr[2]` loaded the chip with 203.4 fF, 88.3 fF
+  and 56.0 fF of the block's own wire, since their first cells lay 1,228,
+  793 and 292 um inside. Hold from every input at fast without a driving
+  cell rose from +0.006 ns to at least +0.064 ns. `make check-ports`
+  measures both on the final database and the slow model, and rejects
+  release 1.0 (`make check-ports-fails`).
+- The ECO spent none of release 1.0's margin: setup +1.243 ns and hold
+  +0.030 ns, as in release 1.0.
 
 Closed in release 1.0:
 - Every SRAM data output drives its capture register from beside the pin.
@@ -75,41 +120,50 @@ Closed in release 1.0:
 - The outline is fixed in the flow and in the locked limits.
 - The design review's serious findings R1 to R4, and S1 to S3, are planted
   as faults that the bench must catch (doc/design_review.rst), and the
-  sign-off command's faults check catches all eight.
+  sign-off command's faults check catches all eight in both releases'
+  configurations.
 - Standalone hand-off constraints, a scan chain file and committed release
   views (below).
 
-Open, each written up in runs/signoff_f4.rst (section 6) and
-doc/verification.rst:
+Open, each written up in runs/signoff_f5.rst (section 7),
+runs/signoff_f4.rst (section 6) and doc/verification.rst:
 - Hold at the fast corner keeps +0.030 ns, the margin that the repair
   after routing aims at.
 - The kit's density rules are not part of the configuration, and the block
   has no metal fill, so the chip's fill must cover it. The kit's extra DRC
-  rules are left out of the design's configuration too, as the release bars
-  leave them out above 10,000 cells. They ran on their own with `make
-  signoff-extra-rules` on F3's GDS, which differs from F4's only in time
-  stamps, and found no marker (runs/signoff_f4.rst, section 5).
+  rules are left out of both configurations too, as the release bars leave
+  them out above 10,000 cells. They ran on their own with `make
+  signoff-extra-rules` on release 1.0's GDS (F3) and found no marker
+  (runs/signoff_f4.rst, section 5), and on release 1.1's GDS (run E3,
+  the same layout as F5's) with 0 markers of 862 rules
+  (runs/signoff_f5.rst, section 6).
 - The cell count is 41,902 against the planning estimate of about 32,000.
 - The equivalence and RTL checks compare with scan held off. Scan is covered
   by the scan shift simulation.
 - The clk port registers lie within 0.431 ns of the mean clock arrival,
   against 0.5 ns, up from 0.388 ns in F2, because the capture registers'
   branch made the whole clk tree later (runs/signoff_f4.rst, section 3).
+- `beam_q[13]`'s driver lies 49.4 um from its pin, the nearest of all ports
+  to the 50 um target; the ECO did not touch outputs.
 - The sign-off command starts only for the root user on this machine,
   because its interpreter lies in a folder that other users can't enter,
   so .ci/run passes only as root. It stops with a plain message otherwise.
 
 ## Hand-off views
 
-`make views` writes the views below into build/monza_ddp/views from the
-final database and GDS, one OpenROAD session for the layout, one for each
-mode's constraints and one for each corner's timing model. `make
-views-check` holds them to the database, reads the netlist, the SPEF, the
+`make views-eco` writes release 1.1's views below into
+build/monza_ddp_eco/views, and `make views` release 1.0's into
+build/monza_ddp/views, each from its final database and GDS, with one
+OpenROAD session for the layout, one for each mode's constraints and one
+for each corner's timing model. `make views-check-eco` and `make
+views-check` hold them to their database, read the netlist, the SPEF, the
 Liberty and the hand-off SDC in a bare OpenSTA session without any tool
-file, times both modes at slow and fast, and requires setup and hold within
-25 ps of the sign-off command's. `make views-release` copies the LEF and
-the timing models into views/, which is committed, and the sign-off check
-`rebuilt` holds them equal to those of every build.
+file, time both modes at slow and fast, and require setup and hold within
+25 ps of the sign-off command's. `make views-release-eco` copies release
+1.1's LEF and timing models into views/, and `make views-release-1.0`
+release 1.0's into views/release-1.0/, both committed; the sign-off check
+`rebuilt` of each configuration holds them equal to those of its own
+build.
 
 | File | Contents |
 |---|---|
@@ -131,11 +185,12 @@ the timing models into views/, which is committed, and the sign-off check
 | tests/cases/ | Bench stimulus and expected beams, generated by model/make_cases.py |
 | tests/faults/ | The design review's findings as patches that the faults check plants |
 | constraints/ | SDC for the `func` and `shift` modes, and the flow's copy |
-| flow/ | Synthesis settings and the project's own Tcl stages |
-| mk/ | Make fragments for the hand-off views, the clock tree check and the idle power check |
-| scripts/ | The project's own checks: floorplan and scan targets, scan shift, four-state, idle power, clock tree, views |
-| signoff/ | Sign-off configuration, the locked limits and the pending list |
-| views/ | Release views (LEF, slow and fast Liberty), generated by `make views-release` |
+| flow/ | Synthesis settings and the project's own Tcl stages (release 1.0's flow) |
+| eco/ | Release 1.1's ECO stage on release 1.0's routed database, and its west edge picture |
+| mk/ | Make fragments for the hand-off views, the clock tree check, the idle power check and the ECO |
+| scripts/ | The project's own checks: floorplan and scan targets, scan shift, four-state, idle power, clock tree, views, port pins |
+| signoff/ | Sign-off configurations of both releases, the locked limits and the pending list |
+| views/ | Release 1.1 views (LEF, slow and fast Liberty), generated by `make views-release-eco`; release 1.0's in views/release-1.0/ |
 | doc/ | Specification, interface, design review, verification and integration notes |
 | runs/ | Run table, run records, the sign-off record and the layout pictures |
 
@@ -152,22 +207,26 @@ the PATH has neither.
 ## Building
 
 `build/` holds every result. Make it a link to a cache folder first if the
-checkout is temporary. `make signoff` builds everything from synthesis on.
+checkout is temporary. `make signoff` builds everything from synthesis on:
+release 1.0 in build/monza_ddp and release 1.1 in build/monza_ddp_eco.
 
 | Command | Result |
 |---|---|
 | `make ci` | The landing checks: model tests, bench, coverage and mutants, a four-state simulation, the flow through placement, the floorplan check (and its failure on a bad input), the flow guards on bad inputs, and `signoff run --early` |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving a database under build/monza_ddp |
 | `make stitch`, `make cts`, `make route`, `make gds` | Scan stitching with the scan chain file, clock tree, routing with timing repair on the extracted routes, and the GDS |
-| `make signoff` | The hand-off views, then the sign-off command on the final layout beside the project's own checks, then the views check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make signoff-extra-rules` | The kit's extra DRC rules (its maximal deck), which the design's sign-off configuration leaves out, on the same layout; single-threaded parts that take over an hour |
-| `make views`, `make views-check` | The hand-off views in build/monza_ddp/views, and their check |
-| `make views-release` | Copies the LEF and the timing models of a clean checkout's build into views/ |
+| `make signoff` | Both releases side by side once release 1.0's GDS is built: for each, the hand-off views, then the sign-off command beside the project's own checks, then the views check; release 1.1's part runs the ECO first (`SIGNOFF_ARGS=--record` renews both releases' rows of runs/signoff.csv) |
+| `make eco`, `make eco-gds` | Release 1.1's ECO on release 1.0's final database, and its GDS, in build/monza_ddp_eco |
+| `make check-ports`, `make check-ports-fails` | Input pin capacitance, first cell and output driver distance, and hold from every input with and without a driver, on release 1.1; and its rejection of release 1.0 |
+| `make signoff-extra-rules` | The kit's extra DRC rules (its maximal deck), which the sign-off configurations leave out, on release 1.0's layout; single-threaded parts that take over an hour |
+| `make views`, `make views-check` | Release 1.0's hand-off views in build/monza_ddp/views, and their check |
+| `make views-eco`, `make views-check-eco` | Release 1.1's hand-off views in build/monza_ddp_eco/views, and their check |
+| `make views-release-eco`, `make views-release-1.0` | Copy the LEF and the timing models of a clean checkout's build into views/ (release 1.1) or views/release-1.0/ |
 | `make idle-power` | Idle-to-busy standard-cell power from a gate-level run of the workload |
 | `make clock-tree` | Insertion delay, skew and root gate enable slack at slow and fast |
 | `make scan-shift`, `make four-state` | The own scan shift (with the scan chain file) and four-state simulations |
 | `make check-floorplan` | Floorplan, outline and scan targets on a placed or final database |
-| `make picture`, `make picture-final` | runs/monza_ddp_place.png and runs/monza_ddp_final.png |
+| `make picture`, `make picture-final`, `make picture-west` | runs/monza_ddp_place.png, runs/monza_ddp_final.png, and release 1.1's west pin edge, runs/monza_ddp_eco_west.png |
 | `python3 model/make_cases.py` | Regenerates tests/cases |
 
 Each own check has a `-fails` twin that runs it on a generated bad input and

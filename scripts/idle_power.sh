@@ -11,7 +11,10 @@ spef=${2:-${POWER_SPEF:-}}
 database=${3:-${POWER_DATABASE:-}}
 out=${4:-${POWER_OUT:-}}
 threads=${IDLE_POWER_THREADS:-4}
-time_limit=${IDLE_POWER_TIMEOUT:-900}
+# Guard against a hung tool, not a target: the check takes about 630 s on an
+# idle machine, and make signoff runs it beside both sign-off runs, where its
+# simulation build alone took 514 s; 900 s was too tight there.
+time_limit=${IDLE_POWER_TIMEOUT:-1800}
 openroad=${IDLE_POWER_OPENROAD:-openroad}
 # Delayed cell outputs in ns, for a cross-check that runs about ten times
 # longer than the default zero-delay models

@@ -22,10 +22,15 @@ scripted ECO on release 1.0's final database (``make eco``, eco/ and
 mk/eco.mk). The ECO moved, removed or resized no cell of release 1.0 but
 seven fill cells, which made room for the buffers, and routed again only
 the six nets that the buffers split. Release 1.1's
-whole run is F5, ``make signoff`` on a clean checkout of its commit, which
-rebuilt release 1.0, ran the ECO, and in which the sign-off command passed
-both releases. Release 1.1's idle power check timed out in F5 on a loaded
-machine and passed when run again alone (runs/signoff_f5.rst, section 4).
+whole run is F6, ``make signoff`` on a clean checkout of commit 84f97fd,
+which rebuilt release 1.0, ran the ECO, and in which the sign-off command
+passed both releases and every project check passed (runs/signoff_f6.rst).
+Commit 84f97fd is release 1.1 with run records, documents and a longer
+time-out guard in the idle power check; no design file, flow script,
+constraint, configuration or view differs. The first whole run, F5, on
+release 1.1's own commit, passed the sign-off command as well, but its idle
+power check stopped at the old 900 s guard on a loaded machine
+(runs/signoff_f5.rst, section 4).
 
 **Release 1.0** is commit 93165e0, whose layout the frozen flow still
 builds (``make gds``, into build/monza_ddp). Its figures come from run F3,
@@ -35,9 +40,14 @@ pins. F3 was routed in a working build, and its views were written by
 block from a clean checkout. F4's final database is byte-identical to F3's,
 its GDS differs only in time stamps, and all its sign-off figures equal
 those of F3's sign-off run. F5 rebuilt the same release 1.0 database again
-and its sign-off figures are F4's.
+and its sign-off figures are F4's. F6 rebuilt a layout with the same cells,
+connections and placement, but synthesis numbered eight interchangeable
+buffers in another order, so the nets came in another order and the routing
+moved a little: 1.8 um of wire, and at most 0.2 ps of timing
+(runs/signoff_f6.rst, section 2).
 
-Sections 3.3 and 9 give release 1.1's figures, from F5. Elsewhere a figure
+Sections 3.3 and 9 give release 1.1's figures, from F5; F6 repeated them
+(runs/signoff_f6.rst, sections 3 and 4). Elsewhere a figure
 is release 1.0's (F3, or F2 where it says so) and holds for release 1.1
 too, but for the differences that the list below gives from F5. A figure
 that F3 did not measure is taken from run F2 and names it.
@@ -71,6 +81,8 @@ Release 1.1 layout                     ECO stage E4 on release 1.0's database   
 Release 1.1 views (views/)             ``make views-release-eco``, LEF and Liberty    E3, 272febd
 Release 1.1 and 1.0, ``make signoff``  SIGNOFF PASS for both configurations           F5 (SO10, SO11), 4e785c9
 Release 1.1, release run               ``signoff run ... --release``, SIGNOFF PASS    F5 (SO12)
+Release 1.1 and 1.0, ``make signoff``  SIGNOFF PASS for both, every own check passes  F6 (SO13, SO14), 84f97fd
+Release 1.1 and 1.0, release runs      ``signoff run ... --release``, SIGNOFF PASS    F6 (SO15, SO16)
 =====================================  =============================================  ==================
 
 The die and core outline has been fixed in the flow's settings since the RTL
@@ -726,5 +738,11 @@ SRAM pins (section 8). The items below are known and stay open.
 * Capture timing, ATPG and SRAM test are left to the chip (section 7.3).
 * There is no metal fill, and density is unchecked at block level
   (section 8). The kit's extra DRC rules ran in runs of their own on
-  release 1.0's GDS (F3) and on release 1.1's (E3, the same layout as F5's),
-  with 0 markers of 862 rules each.
+  release 1.0's GDS (F3) and on release 1.1's (E3, the same cells and
+  placement as F5's and F6's), with 0 markers of 862 rules each.
+* Synthesis is not repeatable byte for byte: Yosys numbers eight
+  interchangeable buffers in a different order from run to run. The layout
+  has the same cells, connections and placement each time, but the routing
+  differs a little (at most 0.2 ps of timing in F6), so a rebuilt database
+  can't be compared with the released one by its hash
+  (runs/signoff_f6.rst, section 2).

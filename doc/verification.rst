@@ -190,7 +190,7 @@ Scan shift with the chain file     Chains of 1,337, 1,338, 1,338 and 1,338      
 Swapped chain file                 Rejected on both netlists (chain 1 flop      F2 netlists
                                    600, 2 of 1,338 positions differ), shift
                                    passed
-Port pins, release 1.1             77 inputs at most 13.0 fF and within 41.0    E3, F5
+Port pins, release 1.1             77 inputs at most 13.0 fF and within 41.0    E3, F5, F6
                                    um of their first cell, 89 outputs within
                                    49.4 um of their driver, hold from every
                                    input at least +0.064 ns at fast without
@@ -201,9 +201,11 @@ Port pins, release 1.0             Rejected: ``smp_first`` 203.4 fF and         
                                    292.3 um
 =================================  ===========================================  ==============
 
-The faults check ran in both releases' configurations in F5, and the scan
-shift simulation with the chain file on release 1.1's final netlist too
-(record of run F5).
+The faults check ran in both releases' configurations in F5 and again in
+F6, and the scan shift simulation with the chain file on release 1.1's
+final netlist too (records of runs F5 and F6). In F6 every check of the
+table that ``make signoff`` runs passed for both releases, with the same
+counts as above.
 
 6 Misses and weaknesses
 =======================

@@ -73,6 +73,14 @@ SO10   16          Sign-off on R9   +1.243      0.000      +0.030     -         
 E4     16          ECO on R9        +1.243      0.000      +0.030     -          0      839,124
 SO11   16          Sign-off on E4   +1.243      0.000      +0.030     -          0      839,124
 SO12   16          Release on E4    +1.243      0.000      +0.030     -          0      839,124
+P17    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C12    16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R10    16          Route, repair    +1.243      0.000      +0.030     0          0      839,062
+SO13   16          Sign-off on R10  +1.243      0.000      +0.030     -          0      839,062
+E5     16          ECO on R10       +1.243      0.000      +0.030     -          0      839,124
+SO14   16          Sign-off on E5   +1.243      0.000      +0.030     -          0      839,124
+SO15   16          Release on E5    +1.243      0.000      +0.030     -          0      839,124
+SO16   16          Release on R10   +1.243      0.000      +0.030     -          0      839,062
 =====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -141,3 +149,11 @@ The records below give the cause and the decision of each run.
   SO12 its release run on the same layout. F5's make signoff exited with
   an error, because release 1.1's idle power check stopped at its time-out
   on the loaded machine (signoff_f5.rst, section 4)
+* P17, C12, R10, SO13, E5, SO14, SO15 and SO16: signoff_f6.rst, the stages
+  of run F6, which is ``make signoff`` on a clean checkout of commit
+  84f97fd. P17 to R10 rebuild release 1.0 with the same cells, connections
+  and placement as R9 (synthesis numbered eight buffers in another order,
+  so the database is not byte-identical), and SO13 signs it off; E5 is the
+  ECO and SO14 release 1.1's sign-off command, both in that make signoff,
+  which exited with 0, every check passing. SO15 and SO16 are the release
+  runs of release 1.1 and release 1.0 on the same layouts

@@ -358,7 +358,8 @@ records). The run added to the machine's load during F5 (section 4).
 
 * A whole ``make signoff`` on a clean checkout in which every check passes.
   F5 missed it only by release 1.1's idle power time-out (section 4); the
-  extra DRC run should not run beside it again.
+  extra DRC run should not run beside it again. Run F6 later made that
+  whole run with every check passing (runs/signoff_f6.rst).
 * Hold at the fast corner keeps +0.030 ns in both releases; the ECO's paths
   lie inside the block's margin and spent none of it.
 * The clk register skew (0.736 ns of 0.971 ns) and the clk port register

@@ -22,23 +22,26 @@ split. Its sign-off configuration, signoff/monza_ddp_eco.toml, holds the
 same locked limits, a `[frozen]` table against release 1.0's final database
 (ports, pins, pin order, outline, logic, placement and clock tree kept) and
 its own goals for the cells added and the nets rerouted. Its release run,
-F5, is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean clone of
-that commit with an empty build folder and an empty HOME. It rebuilt
-release 1.0 from synthesis to GDS (byte-identical to release 1.0's release
-run F4), ran the ECO, and the sign-off command printed **SIGNOFF PASS** for
-both configurations (31 checks for release 1.0, 32 for release 1.1). Every
-project check passed but one: release 1.1's idle power check stopped at its
-own 900 s time-out, on a machine loaded with both sign-off runs and an
-extra DRC run beside it, so make exited with an error. That check passed
-when run again alone on F5's release 1.1 layout (6.85%, 630 s). A whole
-`make signoff` in which every check passes is still owed for release 1.1.
-The sign-off command's release run of release 1.1 (`signoff run
-signoff/monza_ddp_eco.toml --release`, SO12) then ran on the same layout
-and printed SIGNOFF PASS with 33 checks, its record check holding the
-figures to runs/signoff.csv (21 of 21 items). Later commits change only
-run records and documents. The run is written up in runs/signoff_f5.rst.
+F6, is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean clone of
+commit 84f97fd with an empty build folder and an empty HOME, on an
+otherwise idle machine. It rebuilt release 1.0 from synthesis to GDS, ran
+the ECO, and the sign-off command printed **SIGNOFF PASS** for both
+configurations (31 checks for release 1.0, 32 for release 1.1); every
+project check passed, and make exited with 0 after 5,989 s. The sign-off
+command's release runs then ran on the same layouts in that clone, with the
+record that F6 renewed: `signoff run signoff/monza_ddp_eco.toml --release`
+(SO15) and `signoff run signoff/monza_ddp.toml --release` (SO16)
+both printed SIGNOFF PASS, with 33 and 32 checks, their record checks
+passing 21 of 21 items each. Commit 84f97fd differs from 4e785c9 in run records,
+documents and one check's guard: the idle power check's time-out against a
+hung tool is 1,800 s, not 900 s, since in the earlier whole run F5 it
+stopped at 900 s on a machine loaded with an extra DRC run beside both
+sign-off runs (runs/signoff_f5.rst, section 4). No design file, flow
+script, constraint, configuration or view changed. The run is written up in
+runs/signoff_f6.rst, and the ECO and its per-port table in
+runs/signoff_f5.rst.
 
-![West pin edge of release 1.1 (run E3, the same layout as F5's): the new buffers of smp_valid (upper) and smp_first (lower) and their nets highlighted](runs/monza_ddp_eco_west.png)
+![West pin edge of release 1.1 (run E3, the same cells and placement as F6's): the new buffers of smp_valid (upper) and smp_first (lower) and their nets highlighted](runs/monza_ddp_eco_west.png)
 
 **Release 1.0** is commit 93165e0. The frozen flow still builds it (`make
 gds`, into build/monza_ddp), and `make signoff` signs it off beside release
@@ -51,9 +54,13 @@ limits, DRC, LVS, the planted review faults and the committed views among
 them, and with an empty pending list. The sign-off command's release run
 (SO7) then passed on the same layout with 32 checks (runs/signoff_f4.rst).
 F5 rebuilt the same final database and its release 1.0 figures equal F4's.
+F6 rebuilt a database with the same cells, connections and placement, but
+not byte for byte: Yosys numbered eight interchangeable buffers in another
+order, which changed the order of a few nets and so the routing, by 1.8 um
+of wire and at most 0.2 ps of timing (runs/signoff_f6.rst, section 2).
 To rebuild release 1.0 as released, check out 93165e0 and run `make
-signoff`; on release 1.1's commit, `make gds` builds the same release 1.0
-database into build/monza_ddp, and `make signoff` signs it off as well.
+signoff`; on release 1.1's commit, `make gds` builds release 1.0's layout
+into build/monza_ddp, and `make signoff` signs it off as well.
 
 **RTL freeze.** The RTL is frozen at the content of rtl/ in commit d816140,
 and no change has been made since; the ECO needs no RTL change. The outline
@@ -65,10 +72,11 @@ and the locked die-area goal hold every layout to it.
 ## Targets
 
 The table holds each target of the specification against its figure for
-release 1.1 from its release run F5 (runs/signoff_f5.rst). Release 1.0's
-figures are in runs/signoff_f4.rst.
+release 1.1 from its release run F6 (runs/signoff_f6.rst; the ECO's
+per-port figures in runs/signoff_f5.rst). Release 1.0's figures are in
+runs/signoff_f4.rst and runs/signoff_f6.rst.
 
-| Target | Limit | Measured (release 1.1, F5) |
+| Target | Limit | Measured (release 1.1, F6) |
 |---|---|---|
 | Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | +1.243 ns |
 | Hold at every corner, both modes | >= 0 | +0.030 ns worst (fast corner) |
@@ -88,9 +96,9 @@ figures are in runs/signoff_f4.rst.
 | Crossings | every one listed and bounded | all listed and bounded |
 | Scan | four chains, full scan | four chains of 1,337 to 1,338 flops, shift simulation and chain file pass |
 | Static IR drop | <= 3% per rail | 0.058% VSS, 0.065% VDD |
-| Idle power | <= 15% of full load | 6.85% (2.851 mW idle, 41.614 mW busy), in the check run again alone after F5 |
+| Idle power | <= 15% of full load | 6.85% (2.851 mW idle, 41.614 mW busy) |
 | Clock tree budget | skew <= 0.971 ns, insertion <= 4.855 ns | skew 0.736 ns clk, 0.103 ns ring_clk; insertion at most 4.198 ns |
-| DRC (kit deck, no waiver) | clean | 0 markers of the main deck; the extra rules in their own run: 0 markers of 862 rules (E3, same layout) |
+| DRC (kit deck, no waiver) | clean | 0 markers of the main deck; the extra rules in their own run: 0 markers of 862 rules (E3, the same cells and placement) |
 | LVS | clean | 0 opens, 0 shorts, 0 port faults; 207,844 instances, 55,310 nets, 170 ports compared |
 | ECO: cells added, nets rerouted | goals 9 and 6, derived from the plan | 3 and 6 |
 
@@ -125,8 +133,15 @@ Closed in release 1.0:
 - Standalone hand-off constraints, a scan chain file and committed release
   views (below).
 
-Open, each written up in runs/signoff_f5.rst (section 7),
-runs/signoff_f4.rst (section 6) and doc/verification.rst:
+Open, each written up in runs/signoff_f6.rst (section 6),
+runs/signoff_f5.rst (section 7), runs/signoff_f4.rst (section 6) and
+doc/verification.rst:
+- Synthesis is not repeatable byte for byte: Yosys numbers eight
+  interchangeable buffers in a different order from run to run. The layout
+  that follows has the same cells, connections and placement, but its
+  database and its routing differ a little (at most 0.2 ps of timing in
+  F6), so a rebuilt database can't be compared with an earlier one by its
+  hash. Release 1.0's flow is frozen, so this stays as it is.
 - Hold at the fast corner keeps +0.030 ns, the margin that the repair
   after routing aims at.
 - The kit's density rules are not part of the configuration, and the block
@@ -135,8 +150,8 @@ runs/signoff_f4.rst (section 6) and doc/verification.rst:
   them out above 10,000 cells. They ran on their own with `make
   signoff-extra-rules` on release 1.0's GDS (F3) and found no marker
   (runs/signoff_f4.rst, section 5), and on release 1.1's GDS (run E3,
-  the same layout as F5's) with 0 markers of 862 rules
-  (runs/signoff_f5.rst, section 6).
+  the same cells and placement as F6's) with 0 markers of 862 rules
+  (runs/signoff_f5.rst, section 6). They were not run on F6's GDS.
 - The cell count is 41,902 against the planning estimate of about 32,000.
 - The equivalence and RTL checks compare with scan held off. Scan is covered
   by the scan shift simulation.

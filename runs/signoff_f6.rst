@@ -63,8 +63,11 @@ on this machine (``make build/monza_ddp/1_synth.odb NUM_CORES=8``). Two of
 them ran alone, and each gave yet another order of the same eight buffers
 (sha256 e5690e80... and af6f0c78...). The third ran beside another make in
 the same folder, so it is not counted. Synthesis is therefore not
-repeatable byte for byte, although the layout is. The flow is frozen with
-release 1.0, so this was not changed (section 6).
+repeatable byte for byte, and the routing follows it; the cells,
+connections and placement came out the same in F5 and F6. Such
+differences have been reported to the Yosys project before (for example
+"Yosys output is not always deterministic" in its public issue list). The
+flow is frozen with release 1.0, so this was not changed (section 6).
 
 E5, the ECO stage in F6, took 513 s on eight threads (F5: 848 s with more
 beside it). Its report equals E4's but for one figure, ``smp_first``'s

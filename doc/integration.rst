@@ -77,6 +77,7 @@ Release 1.0, ``make signoff``          SIGNOFF PASS, 31 checks                  
 Release 1.0, release run               ``signoff run ... --release``, SIGNOFF PASS    F4 (SO7)
 Kit's extra DRC rules, own run         0 markers of 862 rules, 5,383 s                F3
 Release 1.1 extra DRC rules, own run   0 markers of 862 rules, 6,965 s                E3
+Both releases' extra DRC rules         0 markers of 862 rules each, 4,825 s, 4,854 s  F6
 Release 1.1 layout                     ECO stage E4 on release 1.0's database         F5
 Release 1.1 views (views/)             ``make views-release-eco``, LEF and Liberty    E3, 272febd
 Release 1.1 and 1.0, ``make signoff``  SIGNOFF PASS for both configurations           F5 (SO10, SO11), 4e785c9
@@ -695,7 +696,9 @@ Routing and antennas                   0 opens, 0 shorts, 0 rule violations, 0 a
 The kit's extra rules are left out of the design's sign-off configuration
 and run by ``make signoff-extra-rules`` on the same GDS (run record of F4,
 section 5). They ran on F3's GDS, which differs from F4's only in time
-stamps.
+stamps, and later on both GDS files of run F6, release 1.0's and release
+1.1's, with 0 markers of the same 862 rules each (runs/signoff_f6.rst,
+section 6).
 
 The LEF obstructs Metal1 to TopMetal1 over the whole width of the block,
 from the south edge to 1531.53 um. The chip must route over the block on
@@ -738,8 +741,8 @@ SRAM pins (section 8). The items below are known and stay open.
 * Capture timing, ATPG and SRAM test are left to the chip (section 7.3).
 * There is no metal fill, and density is unchecked at block level
   (section 8). The kit's extra DRC rules ran in runs of their own on
-  release 1.0's GDS (F3) and on release 1.1's (E3, the same cells and
-  placement as F5's and F6's), with 0 markers of 862 rules each.
+  release 1.0's GDS (F3), on release 1.1's (E3), and on both of F6's GDS
+  files, with 0 markers of 862 rules each.
 * Synthesis is not repeatable byte for byte: Yosys numbers eight
   interchangeable buffers in a different order from run to run. The layout
   has the same cells, connections and placement each time, but the routing

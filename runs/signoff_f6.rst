@@ -26,7 +26,8 @@ The record that ``--record`` renewed was committed as 7f15894, the clone
 was brought to that commit, which changes only runs/signoff.csv, and the
 sign-off command's release runs of both configurations ran on the same
 layouts, side by side with their own output folders (SO15 for release 1.1
-on eight jobs, SO16 for release 1.0 on six; section 5).
+on eight jobs, SO16 for release 1.0 on six; section 5). The kit's extra
+DRC rules then ran on both GDS files (section 6).
 
 2 Flow and ECO
 ==============
@@ -211,7 +212,28 @@ RTL simulation time. Each drc check notes that the kit's extra rules were
 not run, as the release bars leave them out above 10,000 cells, and that
 density was not checked.
 
-6 Open points
+6 Extra DRC rules
+=================
+
+After the release runs, the kit's extra DRC rules, which both
+configurations leave out, ran on both of F6's GDS files side by side in
+the same clone, each the drc check alone in a folder of its own::
+
+  signoff run signoff/monza_ddp_extra_rules.toml -D layout=build/monza_ddp_eco \
+      --only drc --out build/signoff-extra-rules-eco -j 8
+  signoff run signoff/monza_ddp_extra_rules.toml \
+      --only drc --out build/signoff-extra-rules -j 6
+
+Both printed::
+
+  PASS  drc          3 of 3 items passed, 4825 s   (release 1.1; 4854 s for release 1.0)
+          note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+Each ran 862 KLayout rules, the main deck with the six extra parts, and
+their result databases hold 0 markers. Density remains unchecked.
+
+7 Open points
 =============
 
 * Synthesis is not repeatable byte for byte (section 2). The layout that
@@ -225,9 +247,8 @@ density was not checked.
 * ``beam_q[13]``'s driver lies 49.4 um from its pin, the nearest of all
   ports to the 50 um target. The ECO did not touch outputs.
 * The kit's density rules are not part of either configuration, and the
-  layout has no metal fill. The extra DRC rules were not run on F6's GDS.
-  They ran on E3's, which has the same cells and differs only in routing
-  by a few nets' order (runs/signoff_f5.rst, section 6).
+  layout has no metal fill. The extra DRC rules found no marker on
+  either of F6's GDS files (section 6).
 * The cell count is 41,902 without buffers and ties, against the planning
   estimate of about 32,000 (ceiling 64,000).
 * The equivalence and RTL checks compare with scan held off. Scan is

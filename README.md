@@ -98,7 +98,7 @@ runs/signoff_f4.rst and runs/signoff_f6.rst.
 | Static IR drop | <= 3% per rail | 0.058% VSS, 0.065% VDD |
 | Idle power | <= 15% of full load | 6.85% (2.851 mW idle, 41.614 mW busy) |
 | Clock tree budget | skew <= 0.971 ns, insertion <= 4.855 ns | skew 0.736 ns clk, 0.103 ns ring_clk; insertion at most 4.198 ns |
-| DRC (kit deck, no waiver) | clean | 0 markers of the main deck; the extra rules in their own run: 0 markers of 862 rules (E3, the same cells and placement) |
+| DRC (kit deck, no waiver) | clean | 0 markers of the main deck; the extra rules in their own run on F6's GDS: 0 markers of 862 rules |
 | LVS | clean | 0 opens, 0 shorts, 0 port faults; 207,844 instances, 55,310 nets, 170 ports compared |
 | ECO: cells added, nets rerouted | goals 9 and 6, derived from the plan | 3 and 6 |
 
@@ -149,9 +149,9 @@ doc/verification.rst:
   rules are left out of both configurations too, as the release bars leave
   them out above 10,000 cells. They ran on their own with `make
   signoff-extra-rules` on release 1.0's GDS (F3) and found no marker
-  (runs/signoff_f4.rst, section 5), and on release 1.1's GDS (run E3,
-  the same cells and placement as F6's) with 0 markers of 862 rules
-  (runs/signoff_f5.rst, section 6). They were not run on F6's GDS.
+  (runs/signoff_f4.rst, section 5), on release 1.1's GDS of run E3
+  (runs/signoff_f5.rst, section 6), and on both GDS files of F6, each
+  with 0 markers of 862 rules (runs/signoff_f6.rst, section 6).
 - The cell count is 41,902 against the planning estimate of about 32,000.
 - The equivalence and RTL checks compare with scan held off. Scan is covered
   by the scan shift simulation.

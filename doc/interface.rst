@@ -155,35 +155,51 @@ one.
 ----------------
 
 Offsets are ``ring_in_addr[3:0]``. Registers marked status are read from the
-core through synchronizers (section 4.4).
+core through synchronizers (section 4.4). The map of release 1.2 is given
+below. Releases 1.0 and 1.1 have the same map without SATURATION_COUNT, and
+their IDENT differs.
 
-======  ===============  ======  =====  =========================================
-Offset  Name             Access  Bits   Function
-======  ===============  ======  =====  =========================================
-0x0     STEER_S0         RW      24     Shadow steering phase offset
-0x1     STEER_S1         RW      24     Shadow steering linear term
-0x2     STEER_S2         RW      24     Shadow steering quadratic term
-0x3     RANGE_R0         RW      24     Shadow range offset
-0x4     RANGE_R1         RW      24     Shadow range linear term
-0x5     RANGE_R2         RW      24     Shadow range quadratic term
-0x6     COMMIT           RW      10     Write 0x000001 to ARM. Read: bits 5:0
-                                        written mask (bit 0 for S0), bit 8
-                                        request, bit 9 synchronized acknowledge
-0x7     STATUS           R       2      Status. Bit 0 busy (sequencer not IDLE),
-                                        bit 1 commit pending (request or
-                                        synchronized acknowledge high)
-0x8     BURST_COUNT      R       8      Status. Bursts whose last beam has left
-0x9     COMMIT_COUNT     R       8      Status. Completed commits
-0xA     FRAMING_ERRORS   R       8      Status. Framing errors (specification,
-                                        section 3.2)
-0xB     LATENCY          R       7      L, 102
-0xC     IDENT            R       24     0xDD0001
-======  ===============  ======  =====  =========================================
+======  ==================  ======  =====  =======================================
+Offset  Name                Access  Bits   Function
+======  ==================  ======  =====  =======================================
+0x0     STEER_S0            RW      24     Shadow steering phase offset
+0x1     STEER_S1            RW      24     Shadow steering linear term
+0x2     STEER_S2            RW      24     Shadow steering quadratic term
+0x3     RANGE_R0            RW      24     Shadow range offset
+0x4     RANGE_R1            RW      24     Shadow range linear term
+0x5     RANGE_R2            RW      24     Shadow range quadratic term
+0x6     COMMIT              RW      10     Write 0x000001 to ARM. Read: bits 5:0
+                                           written mask (bit 0 for S0), bit 8
+                                           request, bit 9 synchronized
+                                           acknowledge
+0x7     STATUS              R       2      Status. Bit 0 busy (sequencer not
+                                           IDLE), bit 1 commit pending (request
+                                           or synchronized acknowledge high)
+0x8     BURST_COUNT         R       8      Status. Bursts whose last beam has left
+0x9     COMMIT_COUNT        R       8      Status. Completed commits
+0xA     FRAMING_ERRORS      R       8      Status. Framing errors (specification,
+                                           section 3.2)
+0xB     LATENCY             R       7      L, 102
+0xC     IDENT               R       24     Release identifier (table below)
+0xD     SATURATION_COUNT    R       8      Status, release 1.2 only. Bursts with
+                                           a saturated beam part (section 4.6)
+======  ==================  ======  =====  =======================================
 
-The counters wrap modulo 256 and are cleared by the core reset. Offsets 0xD to
-0xF are not implemented, and accesses to them are refused. A read of a shadow
-register returns its current contents, which are undefined after a ring reset
-until it is written.
+The counters wrap modulo 256 and are cleared by the core reset. Offsets 0xE
+and 0xF are not implemented, and accesses to them are refused. In releases
+1.0 and 1.1 offset 0xD is not implemented either. A read of a shadow register
+returns its current contents, which are undefined after a ring reset until it
+is written.
+
+IDENT tells the releases apart, as listed below.
+
+=========  =========  =====================================================
+Release    IDENT      Ring registers
+=========  =========  =====================================================
+1.0        0xDD0001   Offsets 0x0 to 0xC
+1.1        0xDD0001   Offsets 0x0 to 0xC (port buffers only, same logic)
+1.2        0xDD0002   Offsets 0x0 to 0xD
+=========  =========  =====================================================
 
 4.3 Commit
 ----------
@@ -206,12 +222,22 @@ ring, its rules are these.
 4.4 Status reads
 ----------------
 
-Status reads (offsets 0x7 to 0xA) are refused while the core is in reset and
-for at least three ring cycles after ``rst_n`` is released, and acknowledged
-from the sixth ring cycle after the release. After ``ring_rst_n`` is released
-they are refused in the first eight ring cycles, while the ring synchronizers
-refill, and acknowledged from the ninth. At other times they return values
-that are at most four ring cycles old.
+Status reads are those of offsets 0x7 to 0xA, and in release 1.2 also of
+offset 0xD. They are refused while the core is in reset and in the first four
+ring cycles after ``rst_n`` is released, and acknowledged from the fifth.
+After ``ring_rst_n`` is released, beats in the first two ring cycles are
+dropped (section 4.1), status reads in the third to eighth are refused while
+the ring synchronizers refill, and they are acknowledged from the ninth. An
+asynchronous release can add one ring cycle to each of these counts, so a
+status read is certain to be acknowledged from the sixth ring cycle after a
+core reset and from the tenth after a ring reset. At other times status reads
+return values that are at most four ring cycles old.
+
+A status read in the first ring cycle after a reset therefore gets no value.
+After a core reset it is refused, and the beat passes with its data unchanged
+and ``ring_out_ack`` low. After a ring reset it is dropped, and no beat
+leaves the node for it. Reads of the other offsets are not held back by a
+core reset.
 
 4.5 Burst completeness
 ----------------------
@@ -220,6 +246,34 @@ A core reset can cut a burst short after some of its metadata has left. The
 range-FFT block takes a burst as complete only when 64 consecutive valid beams
 follow the delayed ``beam_meta_last``, and discards any other burst. After a
 core reset no further beam of the burst leaves.
+
+4.6 Saturation count
+--------------------
+
+SATURATION_COUNT (release 1.2) counts the bursts in which at least one part
+(``beam_i`` or ``beam_q``) of at least one beam was saturated. A part is
+saturated when its value before saturation lies outside -32,768 to 32,767
+(specification, section 2.7). A part that leaves as 32,767 or -32,768 without
+having been clipped does not count, and a burst with many saturated parts
+counts one. SATURATION_COUNT adds its step in the same core cycle as
+BURST_COUNT, three cycles after the burst's last beam, and it crosses to the
+ring domain in the same way, so both follow the read rules of section 4.4.
+
+The resets act on it as listed below.
+
+==============  ==============================================================
+Reset           Effect on SATURATION_COUNT
+==============  ==============================================================
+``rst_n``       Cleared to zero together with BURST_COUNT. A burst that the
+                reset cuts short at any time before its count step, which
+                comes three cycles after its last beam, is counted by neither
+                register, even if it had saturated. Counting restarts with
+                the next complete burst.
+``ring_rst_n``  The core's count is not changed. Reads of 0xD are refused
+                until the synchronizers have refilled (section 4.4) and then
+                return the core's count. A burst in flight during the ring
+                reset is counted normally.
+==============  ==============================================================
 
 5 Requests that meet
 ====================
@@ -246,6 +300,22 @@ Core reset with a commit pending                The commit is taken at the first
                                                 after the reset
 Core reset during WRITE, READ or DRAIN          The burst is abandoned. Beams stop, and the
                                                 burst fails the rule of section 4.5
+Core reset during a burst with a saturated      SATURATION_COUNT and BURST_COUNT are cleared.
+beam part (release 1.2)                         The cut burst is counted by neither, and
+                                                counting restarts with the next complete burst
+Ring reset during a burst (release 1.2)         SATURATION_COUNT is unchanged, and the burst
+                                                is counted normally
+Read of SATURATION_COUNT in the first ring      Refused. Acknowledged from the fifth ring cycle
+cycle after a core reset                        (section 4.4), and zero until the next complete
+                                                burst that saturates
+Read of SATURATION_COUNT in the first ring      Dropped. Refused in the third to eighth ring
+cycle after a ring reset                        cycles, then acknowledged with the core's count
+                                                (section 4.4)
+Reads of BURST_COUNT and SATURATION_COUNT       Each returns its count from before or after
+around the end of a burst                       the step. The two cross separately, so a pair
+                                                of reads can show one count stepped and the
+                                                other not
+Several saturated beam parts in one burst       SATURATION_COUNT counts one
 ``smp_first`` during WRITE                      A new burst starts with this sample. The framing
                                                 error counter counts one
 A sample without ``smp_first`` in IDLE          Accepted and dropped. The framing error counter
@@ -253,4 +323,5 @@ A sample without ``smp_first`` in IDLE          Accepted and dropped. The framin
 A sample offered in FULL, READ or DRAIN         Not accepted (``smp_ready`` is low)
 Write to a read-only or unimplemented offset    Refused
 Read of an unimplemented offset                 Refused
+Access to offset 0xD in release 1.0 or 1.1      Refused (not implemented)
 ==============================================  ================================================

@@ -23,6 +23,21 @@ The block sits between the deramp front end (west) and the range-FFT block
 for the rest. The ports, the ring protocol and the register map are given in
 the interface document (Monza-DDP interface, all sections).
 
+The block has three releases, which differ as listed below. The IDENT
+register of the ring tells them apart.
+
+=======  ==========  ==============================================================
+Release  IDENT       Change
+=======  ==========  ==============================================================
+1.0      0xDD0001    RTL frozen at commit d816140 (section 6.1)
+1.1      0xDD0001    Buffers at three input pins, added by ECO on release 1.0's
+                     layout. The logic is that of release 1.0.
+1.2      0xDD0002    SATURATION_COUNT at ring offset 0xD (section 3.4), added by a
+                     functional ECO
+=======  ==========  ==============================================================
+
+Unless a section names a release, it holds for all three.
+
 2 Data path
 ===========
 
@@ -160,7 +175,9 @@ bits), the CORDIC registers are W + 4 bits, and the output after the gain step
 is W + 3 bits. This value v is scaled back to sample LSBs, which gives
 RHE(v, F) for F > 0, v itself for F = 0 and v * 2 for F = -1. The result is
 saturated to the 16-bit range -32768 to 32767. Saturation happens at this
-point only. At W = 16 an unsaturated beam part is therefore always even.
+point only. At W = 16 an unsaturated beam part is therefore always even. A
+part is saturated when the value before saturation lies outside the range,
+and release 1.2 counts the bursts with a saturated part (section 3.4).
 
 2.8 Word widths and the no-wrap proof
 -------------------------------------
@@ -260,7 +277,8 @@ closed. The sequencer opens them on a registered ``smp_valid``, and raises
 pipeline clocks are open from READ until the last beam has left. DRAIN lasts
 L + 3 cycles from the last read issue, so the beam output registers have been
 cleared before the pipeline gates close. BURST_COUNT counts one, and the busy
-bit falls, three cycles after the burst's last beam.
+bit falls, three cycles after the burst's last beam. In release 1.2
+SATURATION_COUNT takes its step in the same cycle.
 
 3.2 Framing
 -----------
@@ -300,6 +318,22 @@ A commit is taken only at a burst start (IDLE or WRITE), so coefficients never
 change under a burst that is still in the pipeline. The copy, the acknowledge
 and the count take effect one cycle after the burst's first sample is
 accepted.
+
+3.4 Saturation count
+--------------------
+
+Release 1.2 counts the bursts in which at least one part of at least one beam
+was saturated (section 2.7). The corrector registers a saturation bit beside
+each beam, high when the beam leaves with either part saturated. The
+sequencer holds a burst flag that this bit sets. At the count step, the
+clock edge at which BURST_COUNT counts one, the flag is added to the 8-bit
+SATURATION_COUNT and cleared. The last beam's bit sets the flag two edges
+before the count step. The count wraps modulo 256 and crosses to the ring
+domain like BURST_COUNT (section 5). It is read at ring offset 0xD, with the
+status read rules (Monza-DDP interface, section 4.4).
+
+A burst is counted at most once, however many parts saturate, and a burst
+that never reaches its count step is not counted (section 4.3).
 
 4 Clocks, resets and modes
 ==========================
@@ -360,23 +394,29 @@ of each reset alone is given below.
 
 ``rst_n`` alone abandons the burst in progress and clears the sequencer, the
 pipeline controls, the six active coefficients and the burst, commit and
-framing-error counters. ``smp_ready``, ``beam_valid`` and
-``beam_meta_valid`` are low during the reset. ``smp_ready`` stays low for at
-least three cycles after the release, until the request synchronizer has
-refilled, so that a pending commit is taken at the first burst start. The
-ring domain, the shadow registers and a pending commit request are not
-affected. The controller must commit again before the next burst, because the
-active coefficients are zero after the reset. A burst whose beams are cut
-short by the reset is recognised by the rule in the interface document
-(Monza-DDP interface, section 4.5).
+framing-error counters. In release 1.2 it also clears SATURATION_COUNT and the
+burst flag of section 3.4. The abandoned burst never reaches its count step,
+so neither BURST_COUNT nor SATURATION_COUNT counts it, even if a beam had
+saturated, and counting restarts with the next complete burst. ``smp_ready``,
+``beam_valid`` and ``beam_meta_valid`` are low during the reset. ``smp_ready``
+stays low for at least three cycles after the release, until the request
+synchronizer has refilled, so that a pending commit is taken at the first
+burst start. The ring domain, the shadow registers and a pending commit
+request are not affected. The controller must commit again before the next
+burst, because the active coefficients are zero after the reset. A burst whose
+beams are cut short by the reset is recognised by the rule in the interface
+document (Monza-DDP interface, section 4.5).
 
 ``ring_rst_n`` alone drops every ring beat, clears the commit request and the
 written mask and holds the ring outputs low. Processing goes on with the
-active coefficients. A commit that the core had already begun can still
+active coefficients, and the counters in the core are not changed. A burst in
+flight during a ring reset is counted in BURST_COUNT and, in release 1.2, in
+SATURATION_COUNT as usual. A commit that the core had already begun can still
 complete in the first cycles of a ring reset, so the commit counter tells the
-controller which coefficients are active. Status reads are not acknowledged
-until the ring's synchronizers have refilled after its reset, nor while the
-core is in reset.
+controller which coefficients are active. Status reads, SATURATION_COUNT
+included, are not acknowledged until the ring's synchronizers have refilled
+after its reset, nor while the core is in reset. The exact ring cycles are
+given in the interface document (Monza-DDP interface, section 4.4).
 
 4.4 Modes
 ---------
@@ -409,6 +449,7 @@ Commit request                 ring to core          Two-flop synchronizer
 Commit acknowledge             core to ring          Two-flop synchronizer
 Shadow registers (144 bits)    ring to core          Qualified by the request
 Burst, commit, framing counts  core to ring          Gray code, one synchronizer a bit, one more register
+Saturation count (1.2)         core to ring          Gray code, one synchronizer a bit, one more register
 Busy flag                      core to ring          Two-flop synchronizer
 Core-in-reset flag             core to ring          Three-flop reset synchronizer from ``rst_n``
 ``rst_n``, ``ring_rst_n``      pins to each domain   Reset synchronizer
@@ -473,7 +514,9 @@ range of Metal1 to TopMetal1. The static IR drop is at most 3% per rail.
 
 The RTL is frozen at the content of rtl/ in commit d816140. Later RTL changes
 need a reason from a report, a review or a failing test, and are listed here
-with it. None has been made.
+with it. None has been made to rtl/. Release 1.2's change (section 3.4) is a
+patch in eco/release-1.2, applied to a copy of the frozen sources for its
+functional ECO, so rtl/ still builds release 1.0.
 
 The frozen netlist, with every flop counted at the area of its scan twin,
 holds 725,327 um2 of standard cells beside 1,121,462 um2 of SRAM. At 53%

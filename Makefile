@@ -229,7 +229,7 @@ function:
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early -j $(NUM_CORES)
 
-ci: model-test function four-state check-floorplan check-floorplan-fails flow-guards-fail early
+ci: model-test model-test-1.2 function function-1.2 four-state check-floorplan check-floorplan-fails flow-guards-fail early
 
 # ---------------------------------------------------------------------------
 # Flow guards on bad inputs
@@ -346,24 +346,31 @@ four-state-fails:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# The sign-off command on both releases, each with the project's own checks
+# The sign-off command on every release, each with the project's own checks
 # and its hand-off views: release 1.0, the layout that the frozen flow
-# builds, and release 1.1, the port buffer ECO on that layout (mk/eco.mk).
-# Once release 1.0's GDS is built, the two parts run side by side, and the
-# ECO runs within the second. Every part runs, and the target fails if any
-# part fails. SIGNOFF_ARGS passes options such as --record to both runs.
+# builds; release 1.1, the port buffer ECO on that layout (mk/eco.mk); and
+# release 1.2, the saturation count ECO on release 1.1's layout
+# (mk/release_1_2.mk). Release 1.0's part starts once its GDS is built,
+# release 1.1's once its ECO is done, and release 1.2's ECO runs beside
+# them. Every part runs, and the target fails if any part fails.
+# SIGNOFF_ARGS passes options such as --record to every run.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LOG   = $(BUILD_DIR)/logs/signoff_run.log
 SIGNOFF_10_LOG = $(BUILD_DIR)/logs/signoff_release_1.0.log
+SIGNOFF_11_LOG = $(BUILD_DIR)/logs/signoff_release_1.1.log
 
 .PHONY: signoff-1.0 signoff-1.1
 
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 > $(SIGNOFF_10_LOG) 2>&1 & part=$$!; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	wait $$part || status=1; \
+	$(MAKE) --no-print-directory signoff-1.0 > $(SIGNOFF_10_LOG) 2>&1 & part10=$$!; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 > $(SIGNOFF_11_LOG) 2>&1 & part11=$$!; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	wait $$part11 || status=1; \
+	wait $$part10 || status=1; \
+	echo "=== Release 1.1 ==="; cat $(SIGNOFF_11_LOG); \
 	echo "=== Release 1.0 ==="; cat $(SIGNOFF_10_LOG); \
 	exit $$status
 
@@ -420,6 +427,7 @@ include mk/views.mk
 include mk/clock_tree.mk
 include mk/idle_power.mk
 include mk/eco.mk
+include mk/release_1_2.mk
 
 # ---------------------------------------------------------------------------
 # Clean

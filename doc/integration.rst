@@ -15,8 +15,8 @@ over the register ring on its south edge.
 
 Every figure in this document names the run that measured it.
 
-Two releases stand. **Release 1.1**, commit 4e785c9, is the one to
-integrate. It is release 1.0's routed layout with one buffer added beside each of the three input
+Two releases stand, and a third is being signed off. **Release 1.1**,
+commit 4e785c9, is the one to integrate. It is release 1.0's routed layout with one buffer added beside each of the three input
 pins whose first cell lay far inside the block (section 3.3), made by a
 scripted ECO on release 1.0's final database (``make eco``, eco/ and
 mk/eco.mk). The ECO moved, removed or resized no cell of release 1.0 but
@@ -46,6 +46,42 @@ buffers in another order, so the nets came in another order and the routing
 moved a little: 1.8 um of wire, and at most 0.2 ps of timing
 (runs/signoff_f6.rst, section 2).
 
+**Release 1.2** adds the ring register SATURATION_COUNT at offset 0xD and
+sets IDENT to 0xDD0002 (specification, section 3.4). It is a functional ECO
+on release 1.1's routed layout (``make eco-1.2``, eco/saturation_count.tcl
+and mk/release_1_2.mk). The RTL change is a patch that make applies to a
+copy of the frozen sources, and the copy is synthesized with the frozen
+settings. The ECO copies the fan-in cones of the changed and new registers
+from that netlist into release 1.1's final database and removes the old
+gates that are left without a load. It places the new cells in free sites
+with every other cell fixed, stitches the new flops into the scan chains
+and routes the changed nets again. Its sign-off configuration is
+signoff/monza_ddp_1_2.toml, and ``make signoff`` runs it beside those of
+releases 1.0 and 1.1. Release 1.2's whole run is F7, recorded in
+runs/signoff_f7.rst, and release 1.1 stays the one to integrate until that
+run passes. The changes that release 1.2 makes for the chip are listed
+below.
+
+=================  ==========================================================  =======
+Item               Release 1.2                                                 Section
+=================  ==========================================================  =======
+IDENT              0xDD0002, against 0xDD0001 in releases 1.0 and 1.1
+Register map       SATURATION_COUNT at offset 0xD, 8 bits, read-only, a
+                   status register. Reads and writes of 0xD are refused in
+                   releases 1.0 and 1.1, and writes in release 1.2.
+Status reads       0xD follows the rules of 0x7 to 0xA, and the core reset     5.2
+                   clears the count
+Views              Release 1.2's LEF and slow and fast Liberty in views/,      2.1
+                   release 1.1's moved to views/release-1.1/, release 1.0's
+                   in views/release-1.0/
+Scan chain file    The four chains grow by the new flops                       7.2
+Ports and outline  Unchanged: the same pins, pin order, pin shapes and         3.1
+                   outline as release 1.1
+=================  ==========================================================  =======
+
+The register map and the count's rules are given in the interface document
+(Monza-DDP interface, sections 4.2, 4.4 and 4.6).
+
 Sections 3.3 and 9 give release 1.1's figures, from F5; F6 repeated them
 (runs/signoff_f6.rst, sections 3 and 4). Elsewhere a figure
 is release 1.0's (F3, or F2 where it says so) and holds for release 1.1
@@ -65,6 +101,9 @@ that F3 did not measure is taken from run F2 and names it.
   column of runs/signoff_f5.rst gives them; each lies within 0.1% of
   release 1.0's.
 
+The figures of release 1.2's layout, views and own checks are given in
+runs/signoff_f7.rst, and no figure of this document is taken from them.
+
 The table lists the runs behind the block and its releases.
 
 =====================================  =============================================  ==================
@@ -79,11 +118,14 @@ Kit's extra DRC rules, own run         0 markers of 862 rules, 5,383 s          
 Release 1.1 extra DRC rules, own run   0 markers of 862 rules, 6,965 s                E3
 Both releases' extra DRC rules         0 markers of 862 rules each, 4,825 s, 4,854 s  F6
 Release 1.1 layout                     ECO stage E4 on release 1.0's database         F5
-Release 1.1 views (views/)             ``make views-release-eco``, LEF and Liberty    E3, 272febd
+Release 1.1 views                      ``make views-release-eco``, LEF and Liberty    E3, 272febd
 Release 1.1 and 1.0, ``make signoff``  SIGNOFF PASS for both configurations           F5 (SO10, SO11), 4e785c9
 Release 1.1, release run               ``signoff run ... --release``, SIGNOFF PASS    F5 (SO12)
 Release 1.1 and 1.0, ``make signoff``  SIGNOFF PASS for both, every own check passes  F6 (SO13, SO14), 84f97fd
 Release 1.1 and 1.0, release runs      ``signoff run ... --release``, SIGNOFF PASS    F6 (SO15, SO16)
+Release 1.2 layout                     ``make eco-1.2`` on release 1.1's database     F7, runs/signoff_f7.rst
+Release 1.2 views (views/)             ``make views-release-1.2``, LEF and Liberty    F7, runs/signoff_f7.rst
+All three releases, ``make signoff``   Sign-off command and own checks of each        F7, runs/signoff_f7.rst
 =====================================  =============================================  ==================
 
 The die and core outline has been fixed in the flow's settings since the RTL
@@ -99,8 +141,9 @@ floorplan check of F3 held the die to 2313.12 x 1542.24 um and the core to
 ---------
 
 ``make views`` writes the views below into build/monza_ddp/views for release
-1.0, and ``make views-eco`` into build/monza_ddp_eco/views for release 1.1.
-Each folder's README.txt names the database, the GDS and the commit that
+1.0, ``make views-eco`` into build/monza_ddp_eco/views for release 1.1, and
+``make views-1.2`` into build/release-1.2/views for release 1.2. Each
+folder's README.txt names the database, the GDS and the commit that
 they were written from, and the reference pins of the hand-off
 constraints.
 
@@ -125,20 +168,27 @@ File                           Contents
 =============================  ===========================================================
 
 The abstract and the two timing models are also committed at the root of
-the repository, where the chip can take them without a build: release
-1.1's in views/ and release 1.0's in views/release-1.0/. ``make
+the repository, where the chip can take them without a build. Release
+1.2's stand in views/, release 1.1's in views/release-1.1/ and release
+1.0's in views/release-1.0/. ``make views-release-1.2``, ``make
 views-release-eco`` and ``make views-release-1.0`` copy them there from a
 views folder whose README.txt names a clean commit, and each folder's
-README.rst names that commit. The sign-off check ``rebuilt`` of each
-release's configuration holds its files equal to the views of its own
-build, with Liberty figures within 1% or 0.5 ps. Release 1.0's files are
-F3's, byte for byte, written first at commit a789b9c and again, the same,
+README.rst names that commit. The sign-off check ``rebuilt`` of the
+configurations of releases 1.0 and 1.1 holds their files equal to the
+views of their own build, with Liberty figures within 1% or 0.5 ps.
+Release 1.0's files are F3's, byte for byte, written first at commit a789b9c and again, the same,
 at 93165e0. Release 1.1's were written at commit 272febd from the ECO
 layout of the working build (run E3), and F5's ``rebuilt`` check found its
 own build's views equal to them. The two releases' LEF files are
 identical. Their slow timing models differ in the three ports' figures,
 and by at most 0.00103 in any other figure (ns or pF; ``smp_i[12]``), on
-ports whose wires run beside the rerouted nets.
+ports whose wires run beside the rerouted nets. The commit from which
+release 1.2's files were written, and how they compare with release 1.1's,
+are given in runs/signoff_f7.rst.
+
+In release 1.2 the ECO writes the scan chain file beside its final
+database (build/release-1.2/3_2_stitch_scan_chains.txt), and ``make
+views-1.2`` copies it into the views as for the other releases.
 
 2.2 How they are built
 ----------------------
@@ -200,7 +250,8 @@ In release 1.0 the fast hold slack was below that of sign-off (+0.030 ns)
 because the inputs have no driving cell here, and its path started at
 ``smp_valid``. In release 1.1 the buffer beside that pin lifts the path,
 and the worst hold of the fast model session is that of sign-off, on a
-path inside the block (section 3.3).
+path inside the block (section 3.3). The slacks of release 1.2's model
+sessions are given in runs/signoff_f7.rst.
 
 2.3 Reference pins
 ------------------
@@ -282,6 +333,10 @@ Ports                     Pins   Edge    Layer    Centres (um)            Pitch 
 
 Every bus starts with bit 0. The supply pins are given in section 4.
 
+Release 1.2 changes no port. Its pins, their order along each edge, their
+shapes and the outline are those of release 1.1, so the table above holds
+for it too.
+
 3.2 Port budgets
 ----------------
 
@@ -350,8 +405,10 @@ and F5's own check printed::
   PASS  hold_shift_driven from inputs >= 0       worst 0.072 ns
   PASS  hold_shift_ideal from inputs >= 0        worst 0.064 ns
 
-The same check rejects release 1.0 (``make check-ports-fails``). The delay
-cells (``sg13g2_dlygate4sd3_1``) were added by hold repair on ``smp_i``,
+``make check-ports-1.2`` measures release 1.2 in the same way, and its
+figures are given in runs/signoff_f7.rst. The same check rejects release
+1.0 (``make check-ports-fails``). The delay cells
+(``sg13g2_dlygate4sd3_1``) were added by hold repair on ``smp_i``,
 ``smp_q`` and ``scan_in[3]`` in release 1.0. The pin capacitances of the
 slow model include the wire inside the block, and are given below (F5).
 
@@ -516,9 +573,11 @@ below brings the block up from power-on.
 2. Start ``clk`` and ``ring_clk``, then release both resets, in either
    order.
 3. Wait for the ring node, which drops the beats at the first two
-   ``ring_clk`` edges after ``ring_rst_n`` rises. Status reads are
-   acknowledged from the ninth ring cycle after ``ring_rst_n`` rises and
-   from the sixth after ``rst_n`` rises.
+   ``ring_clk`` edges after ``ring_rst_n`` rises. Status reads (offsets
+   0x7 to 0xA, and 0xD in release 1.2) are acknowledged from the ninth
+   ring cycle after ``ring_rst_n`` rises and from the fifth after
+   ``rst_n`` rises. An asynchronous release can add one cycle to each, so
+   they are certain to be acknowledged from the tenth and the sixth.
 4. Write the six coefficients over the ring and write ARM. The active
    coefficients are zero after a core reset.
 5. Offer samples. ``smp_ready`` stays low for at least three cycles after
@@ -532,17 +591,21 @@ Reset alone       Effect
 ================  ======================================================================
 ``rst_n``         Abandons the burst in progress. Clears the sequencer, the pipeline
                   controls, the active coefficients and the burst, commit and framing
-                  counters. ``smp_ready``, ``beam_valid`` and ``beam_meta_valid`` are
-                  low. The ring domain, the shadow registers and a pending commit
-                  request are kept.
+                  counters, and in release 1.2 SATURATION_COUNT. ``smp_ready``,
+                  ``beam_valid`` and ``beam_meta_valid`` are low. The ring domain, the
+                  shadow registers and a pending commit request are kept.
 ``ring_rst_n``    Drops every ring beat, holds every ``ring_out_*`` low and clears the
                   commit request and the written mask. Processing goes on with the
-                  active coefficients. The shadow registers are undefined until they
-                  are written again.
+                  active coefficients, and the counters in the core are kept. The
+                  shadow registers are undefined until they are written again.
 ================  ======================================================================
 
 A core reset can cut a burst short after some of its metadata has left, so
-the range-FFT block must apply the burst-complete rule of section 6.
+the range-FFT block must apply the burst-complete rule of section 6. In
+release 1.2 a burst that the core reset cuts short at any time before its
+count step, three cycles after its last beam, is counted neither in
+BURST_COUNT nor in SATURATION_COUNT, even if a beam part had saturated. A
+burst in flight during a ring reset is counted in both as usual.
 
 6 Beam metadata
 ===============
@@ -568,6 +631,12 @@ Last sample to last beam of burst   8,320 cycles     8,296 cycles               
 Idle to full standard-cell power    15%              6.85% (2.851 mW idle, 41.613 mW     F3, ``make idle-power``
                                                      busy, typical corner)
 ==================================  ===============  ==================================  ============================
+
+Release 1.2 does not change the latency. Its RTL testbench measures 102
+cycles on every column and 8,296 cycles to the last beam, in the run of
+the patched copy named in the verification notes (Monza-DDP verification,
+section 5). Its idle power check runs the patched testbench on the ECO's
+final netlist, and its figures are given in runs/signoff_f7.rst.
 
 7 Test
 ======
@@ -650,6 +719,21 @@ found it equal to the scan chain file in order, length, ends, lockup
 latches and inversion, and shifted a walking and a random pattern through
 each chain in exactly its length.
 
+Release 1.2 adds 42 flops, and the ECO makes each a scan flop on a chain.
+In the core domain there are 18 on ``clk``: the saturation bit beside the
+corrector's output, the burst flag, the count and its Gray copy. In the
+ring node there are 24 on ``ring_clk``: two synchronizer stages and the
+read register for the count's 8 bits. The ring clock flops join the
+``ring_clk`` segment of chain 3, between its lockup latches, and the core
+flops join the shortest chain beside the nearest flop of their clock. No
+new flop is placed between a synchronizer's stages. The chains are then
+balanced again by moving ``clk`` flops across the ends of neighbouring
+chains. The four chains therefore grow, and flop positions and the lockup
+latches' AFTER values move. The ECO writes release 1.2's scan chain file in
+the format above, and the chip's test flow must read that file, not
+release 1.1's. Its chain lengths, its records and the scan shift
+simulation of the ECO's netlist are given in runs/signoff_f7.rst.
+
 The SRAMs are on no chain. Their BIST ports are tied off in the wrapper
 (``A_BIST_EN`` and the other BIST inputs low), ``A_DLY`` is tied high and
 ``A_BM`` to all ones, so the macros have no test access from outside the
@@ -698,7 +782,9 @@ and run by ``make signoff-extra-rules`` on the same GDS (run record of F4,
 section 5). They ran on F3's GDS, which differs from F4's only in time
 stamps, and later on both GDS files of run F6, release 1.0's and release
 1.1's, with 0 markers of the same 862 rules each (runs/signoff_f6.rst,
-section 6).
+section 6). Release 1.2's sign-off configuration leaves the extra rules out
+as well, and its DRC, LVS and routing figures are given in
+runs/signoff_f7.rst.
 
 The LEF obstructs Metal1 to TopMetal1 over the whole width of the block,
 from the south edge to 1531.53 um. The chip must route over the block on
@@ -749,3 +835,12 @@ SRAM pins (section 8). The items below are known and stay open.
   differs a little (at most 0.2 ps of timing in F6), so a rebuilt database
   can't be compared with the released one by its hash
   (runs/signoff_f6.rst, section 2).
+* Release 1.2 has not yet passed a whole run. Its layout, views, scan chain
+  file and own checks are checked in its whole run, F7
+  (runs/signoff_f7.rst), and release 1.1 stays the one to integrate until
+  that run passes.
+* In release 1.2 no bench run reaches the wrap of SATURATION_COUNT from 255
+  to 0, nor a core reset in the three cycles between a burst's last beam
+  and its count step. A torn Gray sample of the count at a core reset
+  cannot be shown in simulation, and the protection rests on the structure
+  of the crossing (Monza-DDP verification, section 6).

@@ -32,6 +32,33 @@ Case               Contents
 ``random_full``    Uniform random samples and coefficients
 =================  ============================================================
 
+Release 1.2 changes the model, its tests and the case generator by a patch
+(eco/release-1.2/saturation_count.patch). Make applies it, with the RTL
+change, to a copy of the frozen sources (``make release-1.2-src``, in
+build/release-1.2/src), and the patched generator then writes the copy's
+cases again. The patched model also gives the saturation step of a burst,
+which is 1 when a beam part was clipped and 0 otherwise. Its tests number 67.
+The ten new tests check the step of the committed cases, a clipped part of
+either sign, a part that reaches full scale without clipping (-32,768 at
+widths 16 and 18, +32,767 at width 18), the three boundary cases below and
+the wrap of the count at 256. The generator writes 11 cases, each with a step
+file (``<case>.sat.hex``, one digit, 0 or 1). Seven of the eleven have a
+step of 1, and the files of the eight cases above come out byte-identical
+to the committed ones. The three new cases have all coefficients zero and
+differ only in one column, as listed below.
+
+======================  ==================================================  ====
+Case                    Contents                                            Step
+======================  ==================================================  ====
+``full_scale_exact``    Column 0 holds 42 pulses of I = -4,092 and 22 of    0
+                        I = -4,090, so beam 0 leaves at -32,768 without
+                        clipping
+``full_scale_clipped``  43 pulses of -4,092 and 21 of -4,090, so beam 0 is  1
+                        clipped by two LSB
+``last_beam_clipped``   A tone on bin 63 of column 127, which clips the     1
+                        burst's last beam alone
+======================  ==================================================  ====
+
 2 Testbench
 ===========
 
@@ -67,6 +94,60 @@ Run                         Checks
 ``gaps`` (seeds 1 and 2)    Random gaps in ``smp_valid``, ``random_full``
 ==========================  =====================================================
 
+Release 1.2's testbench is also a patch (eco/release-1.2/bench.patch),
+applied to the same copy, where it reads the cases and step files that the
+patched model wrote. It expects IDENT 0xDD0002, and every count check also
+reads 0xD and expects the sum of the steps of the bursts completed since
+the last core reset, modulo 256. The sign-off command takes at most 12
+bench runs, so the two ``gaps`` runs are folded into one, which makes room
+for ``saturation_count``. The changes to the runs above are listed below.
+
+===========================  ====================================================
+Run                          Change in release 1.2
+===========================  ====================================================
+Reads across a core reset    Status reads refused during the reset and in ring
+                             cycles 1 to 4 after its release (1 to 3 in release
+                             1.0), acknowledged from the sixth, and a read in
+                             the first ring cycle is required
+``status_reset``             The read train across a core reset covers 0xD as
+                             well, and a read of 0xD during the reset must be
+                             refused
+``ring_protocol``            0xE and 0xF refused, 0xD reads 0, and writes to 0xD
+                             are refused
+``gaps`` (seed 1)            One burst with the gaps of seed N and one with
+                             those of seed N + 1, the same patterns as release
+                             1.0's runs with seeds 1 and 2
+===========================  ====================================================
+
+The new run ``saturation_count`` sends the nine bursts below in one
+sequence. After each reset it reads 0xD in every ring cycle, and before the
+count step of each complete burst it reads BURST_COUNT and SATURATION_COUNT
+while the last column leaves, when both must still hold the values of the
+burst before. The table gives the counts after each burst, and after the
+reset for burst 4.
+
+=====  ======================  ==========================================  ===========  ================
+Burst  Case                    Event                                       BURST_COUNT  SATURATION_COUNT
+=====  ======================  ==========================================  ===========  ================
+1      ``saturate``                                                        1            1
+2      ``scene_b``                                                         2            1
+3      ``fullscale_neg``       Ring reset at column 64                     3            2
+4      ``saturate``            Core reset at column 100, after beams at    0            0
+                               full scale have left, so the burst is cut
+5      ``scene_a_zero``        Samples of ``scene_a`` on the coefficients  1            0
+                               that the core reset cleared
+6      ``saturate``                                                        2            1
+7      ``full_scale_exact``    Beam 0 leaves at -32,768 unclipped          3            1
+8      ``full_scale_clipped``  Beam 0 clipped by two LSB                   4            2
+9      ``last_beam_clipped``   The last beam alone clipped                 5            3
+=====  ======================  ==========================================  ===========  ================
+
+CI (``make ci``) runs the bench of each RTL through the sign-off command.
+``make function`` runs release 1.0's with ``--only
+lock,design,bench,coverage,mutants``, and ``make function-1.2`` builds the
+patched copy and runs release 1.2's with ``--only design,bench``, into
+build/signoff-function-1.2.
+
 3 Planted faults
 ================
 
@@ -94,6 +175,26 @@ Fault                        Finding  Planted change                          Ca
 ``s3_coefficients_unreset``  S3       The active coefficients have lost       ``core_reset_write``
                                       their reset
 ===========================  =======  ======================================  =====================
+
+Release 1.2's sign-off configuration plants its faults in the patched copy.
+For each fault, make builds the copy again with the fault as one more patch
+(``RELEASE_1_2_FAULT``), and the faults check runs the bench there. The
+configuration holds the eight faults above and three of its own. S2's patch
+is written again against the patched corrector, where the saturation bit's
+register follows ``beam_valid``, as s2_beam_valid_unreset_1_2.patch, because
+release 1.0's patch does not apply there. The three new faults are listed
+below.
+
+==========================  =======  ========================================  ======================
+Fault                       Finding  Planted change                            Caught by
+==========================  =======  ========================================  ======================
+``rel12_count_per_sample``  None     SATURATION_COUNT steps on every beam      ``saturation_count``
+                                     with a saturated part, not once a burst
+``rel12_count_unreset``     None     SATURATION_COUNT has lost its core reset  ``saturation_count``
+``v1_full_scale_marked``    V1       The saturation bit marks every part that  ``saturation_count``
+                                     leaves at 32,767 or -32,768, clipped or
+                                     not
+==========================  =======  ========================================  ======================
 
 4 Scan shift and four-state simulations
 =======================================
@@ -149,6 +250,27 @@ hold the constraints leave untimed (the resets' hold is a false path,
 ``scan_mode`` and ``scan_en`` are constants, ``scan_in`` is idle in
 ``func``) are listed in a note. A missing file, a timer error or warning,
 or an input that the timer does not report fails the check.
+
+Release 1.2 has its own set of these checks (``make signoff-1.2-checks``),
+which ``make signoff-1.2`` runs beside the sign-off command on release
+1.2's configuration. Each reads the ECO's build folder (build/release-1.2)
+or the patched copy, as listed below. The twins that must reject a bad
+input are not repeated for release 1.2.
+
+===============================  ============================  ========================================
+Check                            Target                        Input of release 1.2
+===============================  ============================  ========================================
+Floorplan                        scripts/check_floorplan.tcl   Final database of the ECO
+Four-state simulation            ``make four-state-1.2``       Patched RTL
+Scan shift with the chain file   ``make scan-shift``           Final netlist of the ECO, and the scan
+                                                               chain file that the ECO writes beside it
+Idle power                       ``make idle-power``           Final netlist and parasitics of the
+                                                               ECO, with the patched testbench
+Clock tree                       ``make clock-tree``           Final database and parasitics of the ECO
+Port pins                        ``make check-ports-1.2``      Final database and views of the ECO
+Views                            ``make views-check-1.2``      Views of the ECO against the sign-off
+                                                               command's figures, after its run
+===============================  ============================  ========================================
 
 5 Results
 =========
@@ -207,6 +329,60 @@ final netlist too (records of runs F5 and F6). In F6 every check of the
 table that ``make signoff`` runs passed for both releases, with the same
 counts as above.
 
+Release 1.2's figures come from runs of the sign-off command on
+signoff/monza_ddp_1_2.toml and from the model tests, on the patched copy.
+Each sign-off run has its own folder under build/, which the tables name.
+rel12_e/so is ``--only design,bench`` on the copy of commit 1fdad41.
+rel12_b/so_cov is ``--only coverage,mutants`` on the copy before the three
+boundary bursts were added to the testbench. The model tests ran under
+pytest on a copy of the patched sources in rel12_f. The other checks of
+release 1.2 are left to its whole run, F7, whose record gives their figures.
+
+=================================  ===========================================  ==============
+Item                               Result                                       Run
+=================================  ===========================================  ==============
+Design check                       14 of 14 items pass                          rel12_e/so
+Bench runs                         12 of 12 pass (16 of 16 items, 44 s), with   rel12_e/so
+                                   4.35 s of simulation together, of which
+                                   ``saturation_count`` took 1.16 s
+``burst_cycles``                   8,296 (limit 8,320)                          rel12_e/so
+``latency_cycles``                 102 on every column (limit 113)              rel12_e/so
+Line coverage                      99.79% (476 of 477, against 451 of 452 in    rel12_b/so_cov
+                                   release 1.0)
+Branch coverage                    99.015% (201 of 203)                         rel12_b/so_cov
+Mutants over all modules           30 of 30 caught                              rel12_b/so_cov
+Control mutants                    19 of 20 caught, survivor 94                 rel12_b/so_cov
+Model tests                        67 of 67 pass                                rel12_f
+Cases                              11 written, the eight of release 1.0         release-1.2/src
+                                   byte-identical to the committed ones
+=================================  ===========================================  ==============
+
+The uncovered line and the two uncovered branches are those of release 1.0
+(section 6), and the surviving mutant is its mutant 94.
+
+Each new fault of release 1.2 was planted on its own in the copy and made
+the run ``saturation_count`` fail in a ``--only design,bench`` run, in the
+folders rel12_b/so_fault_rel12_count_per_sample,
+rel12_b/so_fault_rel12_count_unreset and rel12_e/so_fault_v1. The first
+two ran on the testbench before the three boundary bursts were added. The
+first mismatch of each is given below.
+
+==========================  ============================================================
+Fault                       First mismatch of ``saturation_count``
+==========================  ============================================================
+``rel12_count_per_sample``  SATURATION_COUNT while the last column leaves reads
+                            0000d2, expected 000000
+``rel12_count_unreset``     Status offset d reads 000002 after core reset, expected
+                            000000
+``v1_full_scale_marked``    SATURATION_COUNT (offset d) reads 000002, expected 000001
+==========================  ============================================================
+
+A faults check of the release 1.2 configuration before V1 (so12_faults)
+caught the seven faults of R1 to R4, S1 and S3 and both count faults by
+their runs. There, S2's patch of release 1.0 did not apply to the patched
+copy, which is why it was written again. The faults check with all eleven
+faults has not yet run.
+
 6 Misses and weaknesses
 =======================
 
@@ -244,3 +420,29 @@ The items below are not covered, or are covered only in part.
 * Gate-level simulation, equivalence and the other netlist checks ran on the
   final layout of run F4 and passed. They hold scan off, so the scan paths
   are covered by the scan shift simulation alone.
+
+Release 1.2 adds the items below.
+
+* No bench run reaches the wrap of SATURATION_COUNT from 255 to 0, which
+  needs 256 saturating bursts (4.2 million core cycles). The wrap is held
+  by a model test alone.
+* No bench run places a core reset in the three cycles between a burst's
+  last beam and its count step. The core reset of ``saturation_count``
+  comes at column 100.
+* At DATA_WIDTH 16 an unclipped beam part is always even, so +32,767 cannot
+  leave without clipping. Only -32,768 unclipped is covered in simulation
+  (``full_scale_exact``), and +32,767 unclipped by a model test at width 18.
+* A torn Gray sample of SATURATION_COUNT at a core reset cannot be shown in
+  a zero-delay simulation, as for S4. The protection rests on the structure
+  of specification section 5.
+* Coverage and mutants of release 1.2 ran once, before the three boundary
+  bursts were added, and ``make function-1.2`` in CI runs design and bench
+  only. The patched model's tests are not run by any make target, and CI's
+  ``make model-test`` runs release 1.0's.
+* In the copy, the model test that compares the cases with a fresh
+  generation compares the patched generator with itself, because make has
+  just written the copy's cases with it. The eight cases of release 1.0 were
+  compared with the committed files separately.
+* The faults check has not yet run with all eleven faults of release 1.2.
+  s2_beam_valid_unreset_1_2.patch applies to the patched copy, but it has
+  not yet been seen to fail ``core_reset_read``.

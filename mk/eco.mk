@@ -78,10 +78,11 @@ views-eco:
 views-check-eco:
 	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_FILES) VIEWS_SIGNOFF=$(ECO_SIGNOFF_REPORT)
 
-# Release 1.1's abstract and timing models go to views/, and release 1.0's
-# to views/release-1.0/.
+# Release 1.1's abstract and timing models go to views/release-1.1/, and
+# release 1.0's to views/release-1.0/. The current release's stand in views/
+# (make views-release-1.2).
 views-release-eco:
-	$(MAKE) --no-print-directory views-release $(ECO_VIEWS_FILES) RELEASE_DIR=views RELEASE_NAME=1.1
+	$(MAKE) --no-print-directory views-release $(ECO_VIEWS_FILES) RELEASE_DIR=views/release-1.1 RELEASE_NAME=1.1
 
 views-release-1.0:
 	$(MAKE) --no-print-directory views-release RELEASE_DIR=views/release-1.0 RELEASE_NAME=1.0

@@ -62,7 +62,9 @@ sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 sram_library=$sram_dir/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
 sram_core=$sram_dir/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 constraints=$root/constraints/monza_ddp_func.sdc
-bench=$root/tb/monza_ddp_tb.sv
+# Release 1.2's bench stands in its patched copy and reads the cases that
+# the patched model wrote there (IDLE_POWER_BENCH).
+bench=${IDLE_POWER_BENCH:-$root/tb/monza_ddp_tb.sv}
 
 for file in "$netlist" "$spef" "$database" "$cell_library" "$sram_library" "$sram_core" \
             "$constraints" "$bench" "$here/power_cells.v" "$here/idle_power_dump.sv" \

@@ -3,7 +3,7 @@
 #
 # Everything but the deck options is in monza_ddp_common.toml.
 # -----------------------------------------------------------------------------
-include = "signoff/monza_ddp_common.toml"
+include = "signoff/monza_ddp_design_1_0.toml"
 name = "monza_ddp"
 
 # Release 1.0: the layout that the flow builds from the frozen scripts

@@ -6,7 +6,7 @@
 # (monza_ddp_common.toml), its own layout, views and record, and a [frozen]
 # table against release 1.0's final database.
 # -----------------------------------------------------------------------------
-include = "signoff/monza_ddp_common.toml"
+include = "signoff/monza_ddp_design_1_0.toml"
 name = "monza_ddp_eco"
 
 # The ECO changes no logic but adds buffers, so the synthesis netlist is
@@ -51,13 +51,13 @@ max = 6
 # -----------------------------------------------------------------------------
 # Committed views
 # -----------------------------------------------------------------------------
-# Release 1.1's abstract and timing models in views/ were copied there from
-# the ECO's build by make views-release-eco and must stay equal to the ones
-# built.
+# Release 1.1's abstract and timing models in views/release-1.1/ were
+# copied there from the ECO's build by make views-release-eco and must stay
+# equal to the ones built.
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/release-1.1/*.lef"
 built = "build/monza_ddp_eco/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release-1.1/*.lib"
 built = "build/monza_ddp_eco/views/*.lib"

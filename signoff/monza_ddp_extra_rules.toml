@@ -4,7 +4,7 @@
 # `--only drc` by `make signoff-extra-rules`, on release 1.0's layout by
 # default, or on the ECO's with -D layout=build/monza_ddp_eco.
 # -----------------------------------------------------------------------------
-include = "signoff/monza_ddp_common.toml"
+include = "signoff/monza_ddp_design_1_0.toml"
 name = "monza_ddp"
 
 [vars]

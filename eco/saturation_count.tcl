@@ -193,7 +193,7 @@ proc buffer_tree {net {with_delay_cells 0}} {
 }
 
 # The net of the tree that is nearest to a place and can take one more load
-proc nearest_net {nets place what} {
+proc nearest_net {nets place what {prefix eco12_split}} {
     set best ""
     set best_distance 0
     foreach net $nets {
@@ -216,7 +216,7 @@ proc nearest_net {nets place what} {
         }
     }
     if {$best eq ""} {
-        return [make_room $nets $place $what]
+        return [make_room $nets $place $what $prefix]
     }
     return $best
 }
@@ -225,7 +225,7 @@ proc nearest_net {nets place what} {
 # nearest one takes over that net's load nearest to the new cell, and the
 # new cell joins the buffer's output.
 set split_count 0
-proc make_room {nets place what} {
+proc make_room {nets place what prefix} {
     set best ""
     foreach net $nets {
         set driver [driver_of $net]
@@ -253,7 +253,7 @@ proc make_room {nets place what} {
         }
     }
     set block [ord::get_db_block]
-    set name "eco12_split$::split_count"
+    set name "$prefix$::split_count"
     incr ::split_count
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
     lassign [centre [$moved getInst]] x y
@@ -551,7 +551,7 @@ foreach name $cell_names {
             if {[llength $leaves] == 0} {
                 error "the clock $ref of new flop $name has no leaf"
             }
-            set net [nearest_net $leaves $place($name) "the clock of $name"]
+            set net [nearest_net $leaves $place($name) "the clock of $name" eco12_clock_leaf]
             $iterm connect $net
             lappend clock_joins [list $name [$net getName] [[[driver_of $net] getInst] getName] \
                                      [format %.1f [um [distance $place($name) [centre [[driver_of $net] getInst]]]]]]

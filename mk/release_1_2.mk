@@ -7,7 +7,7 @@ RELEASE_1_2_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 .PHONY: release-1.2-src synth-1.2 cone-patch-1.2 eco-1.2 eco-gds-1.2 views-1.2 views-check-1.2 \
         views-release-1.2 check-ports-1.2 signoff-1.2-checks four-state-1.2 \
-        function-1.2 model-test-1.2 picture-1.2 signoff-1.2
+        function-1.2 model-test-1.2 picture-1.2 frozen-1.2 frozen-check-1.2 signoff-1.2
 
 REL12_DIR            = build/release-1.2
 REL12_SRC            = $(REL12_DIR)/src
@@ -129,6 +129,18 @@ $(REL12_DIR)/6_final.gds: $(REL12_DIR)/6_final.odb $(REL12_KLAYOUT_TECH) $(BUILD
 		|| { tail -30 $(REL12_DIR)/logs/6_gds.log; exit 1; }
 	@grep -E "ERROR|All LEF cells|orphan" $(REL12_DIR)/logs/6_gds.log
 
+# The frozen table's exceptions come from the ECO's cell report. The
+# committed table must equal the one that the run's own report gives.
+frozen-1.2:
+	python3 eco/frozen_except.py $(REL12_DIR)/reports/eco12_cells.txt signoff/monza_ddp_1_2_frozen.toml
+
+frozen-check-1.2:
+	@mkdir -p $(REL12_DIR)/frozen
+	python3 eco/frozen_except.py $(REL12_DIR)/reports/eco12_cells.txt $(REL12_DIR)/frozen/monza_ddp_1_2_frozen.toml
+	@diff signoff/monza_ddp_1_2_frozen.toml $(REL12_DIR)/frozen/monza_ddp_1_2_frozen.toml \
+	    || { echo "FROZEN TABLE FAIL: the ECO removed or added other cells than the committed table lists"; exit 1; }
+	@echo "FROZEN TABLE PASS"
+
 # ---------------------------------------------------------------------------
 # Views of release 1.2
 # ---------------------------------------------------------------------------
@@ -176,6 +188,7 @@ signoff-1.2-checks:
 	    CLOCK_TREE=build/clock_tree_1_2 \
 	    || { echo "OWN CHECK FAILED: release 1.2 clock-tree"; status=1; }; \
 	$(MAKE) --no-print-directory check-ports-1.2 || { echo "OWN CHECK FAILED: release 1.2 check-ports"; status=1; }; \
+	$(MAKE) --no-print-directory frozen-check-1.2 || { echo "OWN CHECK FAILED: release 1.2 frozen table"; status=1; }; \
 	exit $$status
 
 # Release 1.2: the patched copy, its synthesis, the ECO, its GDS and views,

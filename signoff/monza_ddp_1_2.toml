@@ -7,7 +7,11 @@
 # netlist, the new crossing, and a [frozen] table against release 1.1's
 # final database.
 # -----------------------------------------------------------------------------
-include = ["signoff/monza_ddp_common.toml", "signoff/monza_ddp_1_2_crossings.toml"]
+include = [
+    "signoff/monza_ddp_common.toml",
+    "signoff/monza_ddp_1_2_crossings.toml",
+    "signoff/monza_ddp_1_2_frozen.toml",
+]
 name = "monza_ddp_1_2"
 design = "build/release-1.2/src/design.json"
 
@@ -84,6 +88,46 @@ name  = "v1_full_scale_marked"
 build = "make --no-print-directory release-1.2-src RELEASE_1_2_FAULT=tests/faults/v1_full_scale_marked.patch"
 fails = "bench:run/test=saturation_count"
 
-[frozen]
-start = "build/monza_ddp_eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# -----------------------------------------------------------------------------
+# Goals of the ECO
+# -----------------------------------------------------------------------------
+# Derived from the cone patch of the patched synthesis netlist
+# (eco/cone_patch.py) before the run, and from the trial of the ECO on run
+# F6's release 1.1 database (runs/signoff_f7.rst, section 2).
+#
+# Cells added: the patch's 42 new flops and 382 copied logic cells (424),
+# the buffers that split a source net at the fanout limit (2 in the trial)
+# and antenna diodes (31 in the trial, none planned), 457 in the trial;
+# bound 500.
+[[goal]]
+figure = "cells_added"
+max = 500
+
+# Cells removed: at most the 397 logic cells that the old fan-in cones of
+# the 25 changed sinks hold in release 1.1's database (293 in the trial,
+# the rest also drive other loads).
+[[goal]]
+figure = "cells_removed"
+max = 397
+
+# Nets rerouted: the patch's 424 new nets and the split buffers' 2, and the
+# start nets whose pins change: sources that gain a load, nets that lose a
+# removed cell's input, and the scan links broken by the new flops and the
+# chain balancing (758 in all in the trial); bound 800.
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
+# -----------------------------------------------------------------------------
+# Committed views
+# -----------------------------------------------------------------------------
+# Release 1.2's abstract and timing models in views/ were copied there from
+# the ECO's build by make views-release-1.2 and must stay equal to the ones
+# built.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/release-1.2/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/release-1.2/views/*.lib"

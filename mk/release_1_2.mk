@@ -98,6 +98,11 @@ $(REL12_DIR)/signatures/eco.sig: cone-patch-1.2 $(ECO_DIR)/6_final.odb FORCE
 	@{ sha256sum $(REL12_ECO_INPUTS) | sed 's,  $(ECO_DIR)/,  release-1.1/,'; echo '$(SETTINGS) $(NUM_CORES)'; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# The build rules stand only while release 1.2's folder differs from the
+# build folder: the views targets below run sub-makes with BUILD_DIR set to
+# it.
+ifneq ($(abspath $(REL12_DIR)),$(abspath $(BUILD_DIR)))
+
 eco-1.2:     $(REL12_DIR)/6_final.odb
 eco-gds-1.2: $(REL12_DIR)/6_final.gds
 
@@ -128,6 +133,8 @@ $(REL12_DIR)/6_final.gds: $(REL12_DIR)/6_final.odb $(REL12_KLAYOUT_TECH) $(BUILD
 		-r $(FLOW_HOME)/util/def2stream.py > $(REL12_DIR)/logs/6_gds.log 2>&1 \
 		|| { tail -30 $(REL12_DIR)/logs/6_gds.log; exit 1; }
 	@grep -E "ERROR|All LEF cells|orphan" $(REL12_DIR)/logs/6_gds.log
+
+endif
 
 # The frozen table's exceptions come from the ECO's cell report. The
 # committed table must equal the one that the run's own report gives.

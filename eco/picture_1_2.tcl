@@ -3,10 +3,10 @@
 # ---------------------------------------------------------------------------
 #
 # Runs in OpenROAD's GUI (openroad -gui, offscreen), whose highlights only
-# the GUI has. Draws the area around the cells that the ECO added, as its
-# cell report lists them (PICTURE_CELLS), from PICTURE_DATABASE into
-# PICTURE_FILE, with the added cells highlighted. The supply grid is left
-# out.
+# the GUI has. Draws the area where most of the cells that the ECO added
+# stand, as its cell report lists them (PICTURE_CELLS), from
+# PICTURE_DATABASE into PICTURE_FILE, with the added cells highlighted. The
+# nets are left out.
 
 read_db $::env(PICTURE_DATABASE)
 set block [ord::get_db_block]
@@ -21,8 +21,7 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
-set xs {}
-set ys {}
+set centres {}
 foreach name $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -31,23 +30,36 @@ foreach name $names {
     }
     gui::highlight_inst $name 0
     set box [$inst getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
+    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 if {[llength $names] == 0} {
     puts "Error: the cell report names no added cell"
     exit 1
 }
 
-# The added cells with a margin of 20 um
+# The window holds the added cells within 250 um of their median place,
+# which is where most of them stand, with a margin of 20 um.
+set xs [lsort -integer [lmap centre $centres {lindex $centre 0}]]
+set ys [lsort -integer [lmap centre $centres {lindex $centre 1}]]
+set middle [expr {[llength $xs] / 2}]
+set mx [lindex $xs $middle]
+set my [lindex $ys $middle]
+set reach [expr {250 * $dbu}]
+set inside {}
+foreach centre $centres {
+    if {abs([lindex $centre 0] - $mx) <= $reach && abs([lindex $centre 1] - $my) <= $reach} {
+        lappend inside $centre
+    }
+}
 set margin [expr {20 * $dbu}]
 set area [list \
-    [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] \
-    [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
-    [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] \
-    [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
-puts "Picture area $area um, [llength $names] added cells"
-save_image -area $area -width 1200 \
+    [expr {([tcl::mathfunc::min {*}[lmap c $inside {lindex $c 0}]] - $margin) / double($dbu)}] \
+    [expr {([tcl::mathfunc::min {*}[lmap c $inside {lindex $c 1}]] - $margin) / double($dbu)}] \
+    [expr {([tcl::mathfunc::max {*}[lmap c $inside {lindex $c 0}]] + $margin) / double($dbu)}] \
+    [expr {([tcl::mathfunc::max {*}[lmap c $inside {lindex $c 1}]] + $margin) / double($dbu)}]]
+puts "Picture area $area um, [llength $inside] of [llength $names] added cells"
+save_image -area $area -width 1000 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     $::env(PICTURE_FILE)
 exit

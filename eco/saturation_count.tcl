@@ -484,11 +484,16 @@ proc resolve {ref place what} {
             return [nearest_net [buffer_tree [$iterm getNet]] $place $what]
         }
         port {
+            # Logic joins an input behind its port buffer, never at the pin.
             set bterm [[ord::get_db_block] findBTerm [lindex $ref 1]]
             if {$bterm eq "NULL"} {
                 error "no port [lindex $ref 1] for $what"
             }
-            return [nearest_net [buffer_tree [$bterm getNet]] $place $what]
+            set tree [lrange [buffer_tree [$bterm getNet]] 1 end]
+            if {[llength $tree] == 0} {
+                error "port [lindex $ref 1] has no buffer for $what to join behind"
+            }
+            return [nearest_net $tree $place $what]
         }
         const {
             return [list const [lindex $ref 1]]
@@ -956,6 +961,80 @@ foreach name $new_flops {
 }
 
 # ---------------------------------------------------------------------------
+# Fanout of the new nets
+# ---------------------------------------------------------------------------
+
+# The patch looks through the synthesis buffers, so a new net can have
+# more loads than the fanout limit allows, and a new flop's output gains its
+# scan load. Its loads are split along x into
+# groups, each behind a buffer at the group's mean place, until the driver
+# has at most the limit.
+set fanout_buffer sg13g2_buf_4
+set fanout_count 0
+set fanout_buffers {}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc split_fanout {net} {
+    set loads [net_loads $net]
+    set count [llength $loads]
+    if {$count <= $::max_fanout} {
+        return
+    }
+    set keyed {}
+    foreach iterm $loads {
+        lappend keyed [list {*}[centre [$iterm getInst]] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {min($::max_fanout, ($count + $::max_fanout - 1) / $::max_fanout)}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set block [ord::get_db_block]
+    for {set first 0} {$first < $count} {incr first $size} {
+        set group [lrange $keyed $first [expr {$first + $size - 1}]]
+        set sx 0
+        set sy 0
+        foreach entry $group {
+            incr sx [lindex $entry 0]
+            incr sy [lindex $entry 1]
+        }
+        set name "eco12_fanout$::fanout_count"
+        incr ::fanout_count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::fanout_buffer] $name]
+        $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend ::new_cells $buffer
+        set out [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm X] connect $out
+        foreach entry $group {
+            set iterm [lindex $entry 2]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$buffer findITerm A] connect $net
+        lappend ::fanout_buffers [list $name [$net getName] [llength $group]]
+        split_fanout $out
+    }
+    split_fanout $net
+}
+
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            split_fanout [$iterm getNet]
+        }
+    }
+}
+puts "ECO fanout buffers: [llength $fanout_buffers]"
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 
@@ -1269,6 +1348,10 @@ puts $report "# Split nets at the fanout limit (buffer, net, load moved behind i
 foreach entry $splits {
     puts $report "split    [join $entry {  }]"
 }
+puts $report "# Fanout buffers (buffer, net, loads behind it)"
+foreach entry $fanout_buffers {
+    puts $report "fanout   [join $entry {  }]"
+}
 puts $report "# Delay cells (cell, endpoint, hold slack before at fast on placement estimates)"
 foreach entry $delay_cells {
     puts $report "delay    [join $entry {  }]"
@@ -1305,6 +1388,7 @@ stage_report eco12.txt [list \
     [list "Cells removed, without fill" [llength $removed_cells] ""] \
     [list "New flops" [llength $new_flops] ""] \
     [list "Delay cells" [llength $delay_cells] ""] \
+    [list "Fanout buffers" [llength $fanout_buffers] ""] \
     [list "Chain lengths" [join $lengths /] ""] \
     [list "Fill cells removed" $removed_fill ""] \
     [list "Fill cells added" $added_fill ""] \

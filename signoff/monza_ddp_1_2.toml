@@ -92,31 +92,34 @@ fails = "bench:run/test=saturation_count"
 # Goals of the ECO
 # -----------------------------------------------------------------------------
 # Derived from the cone patch of the patched synthesis netlist
-# (eco/cone_patch.py) before the run, and from the trial of the ECO on run
+# (eco/cone_patch.py) before the run, and from the trials of the ECO on run
 # F6's release 1.1 database (runs/signoff_f7.rst, section 2).
 #
-# Cells added: the patch's 42 new flops and 382 copied logic cells (424),
-# the buffers that split a source net at the fanout limit (2 in the trial)
-# and antenna diodes (31 in the trial, none planned), 457 in the trial;
-# bound 500.
+# Cells added: the patch's 42 new flops and 382 copied logic cells (424);
+# the buffers that split the patch's nets above the fanout limit of 8 (42
+# in the trial E9), since the patch looks through synthesis buffers; the
+# buffers that split a source net whose tree is full (10 in E9, most on the
+# port buffers' nets of ring_in_addr and ring_in_data); antenna diodes (31
+# in E8); bound 600.
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 600
 
 # Cells removed: at most the 397 logic cells that the old fan-in cones of
-# the 25 changed sinks hold in release 1.1's database (293 in the trial,
+# the 25 changed sinks hold in release 1.1's database (293 in the trials,
 # the rest also drive other loads).
 [[goal]]
 figure = "cells_removed"
 max = 397
 
-# Nets rerouted: the patch's 424 new nets and the split buffers' 2, and the
-# start nets whose pins change: sources that gain a load, nets that lose a
-# removed cell's input, and the scan links broken by the new flops and the
-# chain balancing (758 in all in the trial); bound 800.
+# Nets rerouted: the patch's 424 new nets, one more for each added buffer,
+# and the start nets whose pins change: sources that gain a load, nets that
+# lose a removed cell's input, and the scan links broken by the new flops
+# and the chain balancing (758 in E8, before the fanout buffers); bound
+# 1,000.
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 1000
 
 # -----------------------------------------------------------------------------
 # Committed views

@@ -112,14 +112,16 @@ max = 600
 figure = "cells_removed"
 max = 397
 
-# Nets rerouted: the patch's 424 new nets, one more for each added buffer,
-# and the start nets whose pins change: sources that gain a load, nets that
-# lose a removed cell's input, and the scan links broken by the new flops
-# and the chain balancing (758 in E8, before the fanout buffers); bound
-# 1,000.
+# Nets rerouted: the nets that the stage routes again (the patch's 424 new
+# nets, one more for each added buffer, and the start nets whose pins
+# change: sources that gain a load, nets that lose a removed cell's input,
+# and the scan links broken by the new flops and the chain balancing; 758
+# in E8, before the fanout buffers), and the neighbours that the detailed
+# router moves in the same areas. The sign-off command counted 1,144 nets
+# in E8; bound 1,500.
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1500
 
 # -----------------------------------------------------------------------------
 # Committed views

@@ -81,6 +81,12 @@ E5     16          ECO on R10       +1.243      0.000      +0.030     -         
 SO14   16          Sign-off on E5   +1.243      0.000      +0.030     -          0      839,124
 SO15   16          Release on E5    +1.243      0.000      +0.030     -          0      839,124
 SO16   16          Release on R10   +1.243      0.000      +0.030     -          0      839,062
+E6     16          ECO, stopped     -           -          -          -          -      -
+E7     16          ECO, stopped     -           -          -          -          0      -
+E8     16          ECO on R10       +1.243      0.000      +0.030     -          0      842,818
+SO17   16          Sign-off on E8   +1.243      0.000      +0.030     -          0      842,818
+E9     16          ECO on R10       +1.243      0.000      +0.030     -          0      843,413
+SO18   16          Sign-off on E9   +1.243      0.000      +0.030     -          0      843,410
 =====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -157,3 +163,12 @@ The records below give the cause and the decision of each run.
   ECO and SO14 release 1.1's sign-off command, both in that make signoff,
   which exited with 0, every check passing. SO15 and SO16 are the release
   runs of release 1.1 and release 1.0 on the same layouts
+* E6 to E9, SO17 and SO18: signoff_f7.rst, section 2, the trials of
+  release 1.2's ECO (eco/saturation_count.tcl) on run F6's release 1.1
+  database (the final database of E5 on R10) in the working build. E6
+  stopped with a crash of the incremental global router, E7 when antenna
+  repair moved a start cell. SO17, the sign-off run on E8, failed
+  electrical (fanout of the new nets and the reset slew), goals (nets
+  rerouted), faults (the S2 copy) and record; E9 is the stage as released
+  and SO18 its sign-off run, whose electrical, slack, frozen and goal
+  figures passed. The ECO rows' areas are standard-cell area without fill

@@ -83,10 +83,19 @@ SO15   16          Release on E5    +1.243      0.000      +0.030     -         
 SO16   16          Release on R10   +1.243      0.000      +0.030     -          0      839,062
 E6     16          ECO, stopped     -           -          -          -          -      -
 E7     16          ECO, stopped     -           -          -          -          0      -
-E8     16          ECO on R10       +1.243      0.000      +0.030     -          0      842,818
+E8     16          ECO on E5        +1.243      0.000      +0.030     -          0      842,818
 SO17   16          Sign-off on E8   +1.243      0.000      +0.030     -          0      842,818
-E9     16          ECO on R10       +1.243      0.000      +0.030     -          0      843,413
+E9     16          ECO on E5        +1.243      0.000      +0.030     -          0      843,413
 SO18   16          Sign-off on E9   +1.243      0.000      +0.030     -          0      843,410
+P18    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C13    16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R11    16          Route, repair    +1.243      0.000      +0.030     0          0      839,062
+SO19   16          Sign-off on R11  +1.243      0.000      +0.030     -          0      839,062
+E10    16          ECO on R11       +1.243      0.000      +0.030     -          0      839,124
+SO20   16          Sign-off on E10  +1.243      0.000      +0.030     -          0      839,124
+E11    16          ECO on E10       +1.243      0.000      +0.030     -          0      843,413
+SO21   16          Sign-off on E11  +1.243      0.000      +0.030     -          0      843,413
+SO22   16          Release on E11   +1.243      0.000      +0.030     -          0      843,413
 =====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -165,10 +174,18 @@ The records below give the cause and the decision of each run.
   runs of release 1.1 and release 1.0 on the same layouts
 * E6 to E9, SO17 and SO18: signoff_f7.rst, section 2, the trials of
   release 1.2's ECO (eco/saturation_count.tcl) on run F6's release 1.1
-  database (the final database of E5 on R10) in the working build. E6
+  database (the final database of E5) in the working build. E6
   stopped with a crash of the incremental global router, E7 when antenna
   repair moved a start cell. SO17, the sign-off run on E8, failed
   electrical (fanout of the new nets and the reset slew), goals (nets
   rerouted), faults (the S2 copy) and record; E9 is the stage as released
   and SO18 its sign-off run, whose electrical, slack, frozen and goal
   figures passed. The ECO rows' areas are standard-cell area without fill
+* P18, C13, R11, SO19, E10, SO20, E11, SO21 and SO22: signoff_f7.rst, the
+  stages of run F7, which is ``make signoff`` on a clean checkout of
+  commit 6f6b713. P18 to R11 rebuild release 1.0 byte for byte as F3 to
+  F5 did, and SO19 signs it off; E10 is release 1.1's ECO, equal to E3
+  and E4, and SO20 its sign-off run; E11 is release 1.2's ECO on E10 and
+  SO21 its sign-off run, which failed only ``rebuilt``, on views written
+  from E9. SO22 is release 1.2's release run on E11 with views written
+  from E11

@@ -176,18 +176,18 @@ the repository, where the chip can take them without a build. Release
 1.0's in views/release-1.0/. ``make views-release-1.2``, ``make
 views-release-eco`` and ``make views-release-1.0`` copy them there from a
 views folder whose README.txt names a clean commit, and each folder's
-README.rst names that commit. The sign-off check ``rebuilt`` of the
-configurations of releases 1.0 and 1.1 holds their files equal to the
-views of their own build, with Liberty figures within 1% or 0.5 ps.
+README.rst names that commit. The sign-off check ``rebuilt`` of each
+release's configuration holds its files equal to the views of its own
+build, with Liberty figures within 1% or 0.5 ps.
 Release 1.0's files are F3's, byte for byte, written first at commit a789b9c and again, the same,
 at 93165e0. Release 1.1's were written at commit 272febd from the ECO
 layout of the working build (run E3), and F5's ``rebuilt`` check found its
 own build's views equal to them. The two releases' LEF files are
 identical. Their slow timing models differ in the three ports' figures,
 and by at most 0.00103 in any other figure (ns or pF; ``smp_i[12]``), on
-ports whose wires run beside the rerouted nets. The commit from which
-release 1.2's files were written, and how they compare with release 1.1's,
-are given in runs/signoff_f7.rst.
+ports whose wires run beside the rerouted nets. Release 1.2's were
+written from run F7's layout (commit 90d5e2a, runs/signoff_f7.rst, section
+4). Its LEF equals release 1.1's.
 
 In release 1.2 the ECO writes the scan chain file beside its final
 database (build/release-1.2/3_2_stitch_scan_chains.txt), and ``make

@@ -380,8 +380,11 @@ Fault                       First mismatch of ``saturation_count``
 A faults check of the release 1.2 configuration before V1 (so12_faults)
 caught the seven faults of R1 to R4, S1 and S3 and both count faults by
 their runs. There, S2's patch of release 1.0 did not apply to the patched
-copy, which is why it was written again. The faults check with all eleven
-faults has not yet run.
+copy, which is why it was written again. Its first copy left
+``beam_valid``'s reset in, and the faults check of trial E8 (SO17) found
+that no run failed on it; the copy now removes the reset as the original
+does. The faults check with all eleven faults then passed 11 of 11 in
+SO18, in F7's SO21 and in the release run SO22 (runs/signoff_f7.rst).
 
 6 Misses and weaknesses
 =======================
@@ -435,14 +438,14 @@ Release 1.2 adds the items below.
 * A torn Gray sample of SATURATION_COUNT at a core reset cannot be shown in
   a zero-delay simulation, as for S4. The protection rests on the structure
   of specification section 5.
-* Coverage and mutants of release 1.2 ran once, before the three boundary
-  bursts were added, and ``make function-1.2`` in CI runs design and bench
-  only. The patched model's tests are not run by any make target, and CI's
-  ``make model-test`` runs release 1.0's.
+* ``make function-1.2`` in CI runs design and bench only. Coverage and
+  mutants of release 1.2 run in its sign-off runs (SO21 in F7: 99.79% of
+  lines, 99.015% of branches, mutants 30 of 30 and 19 of 20 in control). The patched model's tests run in ``make model-test-1.2``, which CI runs
+  beside release 1.0's ``make model-test``.
 * In the copy, the model test that compares the cases with a fresh
   generation compares the patched generator with itself, because make has
   just written the copy's cases with it. The eight cases of release 1.0 were
   compared with the committed files separately.
-* The faults check has not yet run with all eleven faults of release 1.2.
-  s2_beam_valid_unreset_1_2.patch applies to the patched copy, but it has
-  not yet been seen to fail ``core_reset_read``.
+* The faults of release 1.2 are planted in the patched copy by make, and
+  the S2 copy for the patched corrector had to be written again once
+  (section 5).

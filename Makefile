@@ -20,7 +20,18 @@ TIMED    = /usr/bin/time -f "$@: %e s elapsed, %M kB peak"
 
 # The stock flow runs synthesis only. Its clock period for ABC comes from
 # the functional SDC.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+#
+# Yosys runs some passes (opt_clean among them) on a thread pool, and with
+# more than one thread the order in which insbuf's pass-through buffers
+# receive their instance names changed from run to run: six runs of one
+# commit gave four different netlists, which differed only in which of
+# eight buffers (the scan_out ties and four CORDIC sign copies) carries
+# which name. The floorplan removes those buffers, but the order of five
+# SRAM tie nets follows them, and so the router's order. With one thread,
+# six runs gave one netlist. Yosys's thread count is therefore pinned to
+# one for synthesis.
+SYNTH_YOSYS_THREADS = 1
+ORFS = env YOSYS_MAX_THREADS=$(SYNTH_YOSYS_THREADS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD_DIR)/orfs \
 	NUM_CORES=$(NUM_CORES)
@@ -38,7 +49,8 @@ all: place
 # changes, and not when a file is only touched. Each signature file is
 # rewritten only if the hash differs.
 SETTINGS    = $(DESIGN_NAME) $(PLATFORM) $(SRAM_MACRO) $(CORNERS) \
-              $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+              $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+              yosys-threads=$(SYNTH_YOSYS_THREADS)
 STAGE_FILES = flow/config.mk flow/load.tcl
 SDC_FILES   = constraints/monza_ddp_func.sdc $(FLOW_SDC)
 

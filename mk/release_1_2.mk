@@ -84,7 +84,9 @@ synth-1.2: release-1.2-src
 # registers, with the cones to copy
 REL12_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib
 
-cone-patch-1.2: synth-1.2
+# Release 1.0's synthesis netlist is a prerequisite, so that the target also
+# runs from an empty build folder on its own.
+cone-patch-1.2: synth-1.2 $(BUILD_DIR)/1_synth.odb
 	$(TIMED) python3 eco/cone_patch.py --old $(BUILD_DIR)/1_synth.v --new $(REL12_DIR)/synth/1_synth.v \
 	    --liberty $(REL12_LIBERTY) --out $(REL12_DIR)/cone_patch.tcl --report $(REL12_DIR)/cone_patch.txt
 	@cat $(REL12_DIR)/cone_patch.txt

@@ -24,12 +24,13 @@ TIMED    = /usr/bin/time -f "$@: %e s elapsed, %M kB peak"
 # Yosys runs some passes (opt_clean among them) on a thread pool, and with
 # more than one thread the order in which insbuf's pass-through buffers
 # receive their instance names changed from run to run: six runs of one
-# commit gave four different netlists, which differed only in which of
-# eight buffers (the scan_out ties and four CORDIC sign copies) carries
-# which name. The floorplan removes those buffers, but the order of five
-# SRAM tie nets follows them, and so the router's order. With one thread,
-# six runs gave one netlist. Yosys's thread count is therefore pinned to
-# one for synthesis.
+# commit gave four different netlists. They hold the same buffers with the
+# same connections, and differ only in which instance name carries which
+# (21 names between two of them: the scan_out ties, CORDIC sign copies and
+# FFT butterfly pass-throughs). The floorplan removes those buffers, but
+# the order of five SRAM tie nets follows them, and so the router's order.
+# With one thread, six runs gave one netlist. Yosys's thread count is
+# therefore pinned to one for synthesis.
 SYNTH_YOSYS_THREADS = 1
 ORFS = env YOSYS_MAX_THREADS=$(SYNTH_YOSYS_THREADS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -20,25 +20,13 @@ TIMED    = /usr/bin/time -f "$@: %e s elapsed, %M kB peak"
 
 # The stock flow runs synthesis only. Its clock period for ABC comes from
 # the functional SDC.
-#
-# Yosys runs some passes (opt_clean among them) on a thread pool, and with
-# more than one thread the order in which insbuf's pass-through buffers
-# receive their instance names changed from run to run: six runs of one
-# commit gave four different netlists. They hold the same buffers with the
-# same connections, and differ only in which instance name carries which
-# (21 names between two of them: the scan_out ties, CORDIC sign copies and
-# FFT butterfly pass-throughs). The floorplan removes those buffers, but
-# the order of five SRAM tie nets follows them, and so the router's order.
-# With one thread, six runs gave one netlist. Yosys's thread count is
-# therefore pinned to one for synthesis.
-SYNTH_YOSYS_THREADS = 1
-ORFS = env YOSYS_MAX_THREADS=$(SYNTH_YOSYS_THREADS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD_DIR)/orfs \
 	NUM_CORES=$(NUM_CORES)
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
-.PHONY: all synth floorplan place stitch cts route gds check-stitch check-final check-floorplan check-floorplan-fails model-test function early ci picture picture-final flow-guards-fail signoff signoff-extra-rules clean FORCE
+.PHONY: canonical-netlist-fails all synth floorplan place stitch cts route gds check-stitch check-final check-floorplan check-floorplan-fails model-test function early ci picture picture-final flow-guards-fail signoff signoff-extra-rules clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -50,8 +38,7 @@ all: place
 # changes, and not when a file is only touched. Each signature file is
 # rewritten only if the hash differs.
 SETTINGS    = $(DESIGN_NAME) $(PLATFORM) $(SRAM_MACRO) $(CORNERS) \
-              $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
-              yosys-threads=$(SYNTH_YOSYS_THREADS)
+              $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 STAGE_FILES = flow/config.mk flow/load.tcl
 SDC_FILES   = constraints/monza_ddp_func.sdc $(FLOW_SDC)
 
@@ -60,7 +47,7 @@ $(BUILD_DIR)/signatures/%.sig: FORCE
 	@{ sha256sum $(filter-out FORCE,$^) $(STAGE_FILES); echo '$(SETTINGS)'; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(BUILD_DIR)/signatures/synth.sig:          $(VERILOG_FILES) rtl/files.f $(SDC_FILES)
+$(BUILD_DIR)/signatures/synth.sig:          $(VERILOG_FILES) rtl/files.f $(SDC_FILES) scripts/canonical_netlist.py
 $(BUILD_DIR)/signatures/2_1_floorplan.sig:  flow/floorplan.tcl
 $(BUILD_DIR)/signatures/2_2_macros.sig:     flow/macros.tcl
 $(BUILD_DIR)/signatures/2_3_pins.sig:       flow/pins.tcl
@@ -78,10 +65,20 @@ $(BUILD_DIR)/signatures/6_gds.sig:          $(FLOW_HOME)/util/def2stream.py
 
 synth: $(BUILD_DIR)/1_synth.odb
 
+# Yosys names its pass-through buffers (insbuf) in an order that changes
+# from run to run, and the layout follows the netlist's order (run F9's
+# record). scripts/canonical_netlist.py hands those buffers canonical
+# names, and the stock flow then writes the synthesis database again from
+# the canonical netlist. Yosys's own netlist is kept as 1_2_yosys.raw.v.
 $(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/signatures/synth.sig
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(ORFS) clean_synth
 	$(TIMED) $(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.raw.v
+	python3 scripts/canonical_netlist.py $(ORFS_RESULTS)/1_2_yosys.v
+	rm -f $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_synth.sdc
+	$(TIMED) $(ORFS) synth
+	python3 scripts/canonical_netlist.py --check $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	$(TIMED) $(OPENROAD) flow/synth_report.tcl > $(BUILD_DIR)/logs/1_synth_report.log 2>&1
@@ -242,7 +239,14 @@ function:
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early -j $(NUM_CORES)
 
-ci: model-test model-test-1.2 function function-1.2 four-state check-floorplan check-floorplan-fails flow-guards-fail early
+ci: model-test model-test-1.2 function function-1.2 four-state check-floorplan check-floorplan-fails flow-guards-fail canonical-netlist-fails early
+
+# The canonical order check must reject Yosys's own netlist, whose buffers
+# are not in canonical order.
+canonical-netlist-fails: $(BUILD_DIR)/1_synth.odb
+	! python3 scripts/canonical_netlist.py --check $(ORFS_RESULTS)/1_2_yosys.raw.v
+	python3 scripts/canonical_netlist.py --check $(BUILD_DIR)/1_synth.v
+	@echo "Canonical netlist check rejected the raw netlist"
 
 # ---------------------------------------------------------------------------
 # Flow guards on bad inputs

@@ -8,12 +8,17 @@ same buffers and connections, in which up to 21 instance names carried
 other buffers. The layout follows the netlist's order, so the rebuilt
 layouts and views differed.
 
-This script takes every buffer instance with a generated name (_N_) whose
-output drives a named wire or port (a name that Yosys did not generate),
-sorts their connections by output net, then input net and cell, and hands
-them out to the same instance names in ascending order. Every other line
-of the netlist is kept. The result depends only on the set of buffers and
-their connections, not on the order in which Yosys named them.
+Yosys's insbuf runs last, so these buffers carry the highest generated
+instance names (_N_), one after the other. This script takes that trailing
+block: from the highest generated name downwards, every buffer whose output
+drives a named wire or port (a name that Yosys did not generate), up to the
+first instance that is not one. It sorts the block's connections by output
+net, then input net and cell, and hands them out to the block's instance
+names in ascending order. Every other line of the netlist is kept, so the
+other instances keep their names and their order. The result depends only
+on the set of buffers and their connections, not on the order in which
+Yosys named them. (Renaming every such buffer of the netlist, 1,518 in
+release 1.0, changed the placement's result; the block holds 62.)
 
 Usage: canonical_netlist.py NETLIST [--check]
   rewrites NETLIST in place and prints how many buffers moved; with
@@ -46,9 +51,20 @@ def is_named(net):
 
 
 def canonical(text):
-    matches = [m for m in INSTANCE.finditer(text) if is_named(net_name(m.group("x")))]
+    buffers = [m for m in INSTANCE.finditer(text)]
+    numbers = {}
+    for match in re.finditer(r"^  \S+ _(\d+)_ \(", text, re.MULTILINE):
+        numbers[int(match.group(1))] = match.start()
+    by_start = {m.start(): m for m in buffers}
+    matches = []
+    for number in sorted(numbers, reverse=True):
+        m = by_start.get(numbers[number])
+        if m is None or not is_named(net_name(m.group("x"))):
+            break
+        matches.append(m)
+    matches.sort(key=lambda m: m.start())
     if not matches:
-        raise SystemExit("canonical_netlist: no pass-through buffers found; the netlist format is not the one expected")
+        raise SystemExit("canonical_netlist: no trailing block of pass-through buffers; the netlist format is not the one expected")
     names = sorted((m.group("name") for m in matches), key=lambda n: int(n.strip("_")))
     entries = sorted(
         ((net_name(m.group("x")), net_name(m.group("a")), m.group("cell"), m.group("a"), m.group("x"))

@@ -57,13 +57,12 @@ gates that are left without a load. It places the new cells in free sites
 with every other cell fixed, stitches the new flops into the scan chains
 and routes the changed nets again. Its sign-off configuration is
 signoff/monza_ddp_1_2.toml, and ``make signoff`` runs it beside those of
-releases 1.0 and 1.1. Release 1.2's whole run is F7, recorded in
-runs/signoff_f7.rst. There its sign-off command failed only ``rebuilt``,
-on views written from a trial on another release 1.1 database; with the
-views written from F7's own layout, its release run SO22 printed SIGNOFF
-PASS with 33 checks. A whole ``make signoff`` with those views is still
-owed. The changes that release 1.2 makes for the chip are listed
-below.
+releases 1.0 and 1.1. Release 1.2's whole run is F10, recorded in
+runs/signoff_f10.rst: ``make signoff`` with the release bars on a clean
+checkout, which rebuilt all three releases from synthesis on. It passed: all three configurations printed SIGNOFF PASS with
+``--release``, ``rebuilt`` and ``record`` among their checks, and every
+project check passed.
+The changes that release 1.2 makes for the chip are listed below.
 
 =================  ==========================================================  =======
 Item               Release 1.2                                                 Section
@@ -105,7 +104,7 @@ that F3 did not measure is taken from run F2 and names it.
   release 1.0's.
 
 The figures of release 1.2's layout, views and own checks are given in
-runs/signoff_f7.rst, and no figure of this document is taken from them.
+runs/signoff_f10.rst, and no figure of this document is taken from them.
 
 The table lists the runs behind the block and its releases.
 
@@ -126,9 +125,9 @@ Release 1.1 and 1.0, ``make signoff``  SIGNOFF PASS for both configurations     
 Release 1.1, release run               ``signoff run ... --release``, SIGNOFF PASS    F5 (SO12)
 Release 1.1 and 1.0, ``make signoff``  SIGNOFF PASS for both, every own check passes  F6 (SO13, SO14), 84f97fd
 Release 1.1 and 1.0, release runs      ``signoff run ... --release``, SIGNOFF PASS    F6 (SO15, SO16)
-Release 1.2 layout                     ``make eco-1.2`` on release 1.1's database     F7, runs/signoff_f7.rst
-Release 1.2 views (views/)             ``make views-release-1.2``, LEF and Liberty    F7, runs/signoff_f7.rst
-All three releases, ``make signoff``   Sign-off command and own checks of each        F7, runs/signoff_f7.rst
+Release 1.2 layout                     ``make eco-1.2`` on release 1.1's database     F10, runs/signoff_f10.rst
+All three releases' views              Written from the repeatable build              V3, 59ff45e
+All three releases, ``make signoff``   Release bars, own checks of each               F10, runs/signoff_f10.rst
 =====================================  =============================================  ==================
 
 The die and core outline has been fixed in the flow's settings since the RTL
@@ -179,15 +178,19 @@ views folder whose README.txt names a clean commit, and each folder's
 README.rst names that commit. The sign-off check ``rebuilt`` of each
 release's configuration holds its files equal to the views of its own
 build, with Liberty figures within 1% or 0.5 ps.
-Release 1.0's files are F3's, byte for byte, written first at commit a789b9c and again, the same,
-at 93165e0. Release 1.1's were written at commit 272febd from the ECO
-layout of the working build (run E3), and F5's ``rebuilt`` check found its
-own build's views equal to them. The two releases' LEF files are
-identical. Their slow timing models differ in the three ports' figures,
-and by at most 0.00103 in any other figure (ns or pF; ``smp_i[12]``), on
-ports whose wires run beside the rerouted nets. Release 1.2's were
-written from run F7's layout (commit 90d5e2a, runs/signoff_f7.rst, section
-4). Its LEF equals release 1.1's.
+All three releases' files were written from run V3's layouts
+(commit 59ff45e, runs/signoff_f10.rst, section 3), the first
+build on a synthesis netlist in canonical order, which ``make signoff``
+repeats. Release 1.0's files had been F3's (commit 93165e0) and release
+1.1's E3's (272febd), both on a synthesis netlist whose buffer names came
+in another order. A rebuild routes such a netlist a little differently,
+and the timing models of those two releases then lay outside the
+``rebuilt`` tolerance in up to 146 entries, most of them the ring
+inputs' constraints (``ring_in_valid`` setup at slow 0.245 against 0.224
+ns in run V1). The LEF files of all three releases are unchanged and
+identical. A chip that took release 1.0's or 1.1's views from the
+earlier commits holds a layout that can no longer be rebuilt byte for
+byte; release 1.2 supersedes both.
 
 In release 1.2 the ECO writes the scan chain file beside its final
 database (build/release-1.2/3_2_stitch_scan_chains.txt), and ``make
@@ -238,23 +241,23 @@ supplies appear as plain input pins. Scan shift timing must therefore be
 taken from the netlist, the corner SPEF and the shift constraints. The
 models were written from the functional constraints without
 ``set_driving_cell``, and the sessions that wrote them report the slacks
-below for each release (release 1.0 in F3, release 1.1 in F5).
+below for each release (all three in run V3, whose views are committed).
 
 ========  =========  ====================  ====================
 Release   Corner     Worst setup slack     Worst hold slack
 ========  =========  ====================  ====================
-1.0       slow       +1.243 ns             +0.094 ns
-1.0       fast       +3.955 ns             +0.008 ns
-1.1       slow       +1.243 ns             +0.247 ns
-1.1       fast       +3.919 ns             +0.030 ns
+1.0       slow       +1.265 ns             +0.100 ns
+1.0       fast       +3.949 ns             +0.011 ns
+1.1       slow       +1.265 ns             +0.253 ns
+1.1       fast       +3.892 ns             +0.049 ns
+1.2       slow       +1.265 ns             +0.238 ns
+1.2       fast       +3.897 ns             +0.049 ns
 ========  =========  ====================  ====================
 
-In release 1.0 the fast hold slack was below that of sign-off (+0.030 ns)
-because the inputs have no driving cell here, and its path started at
-``smp_valid``. In release 1.1 the buffer beside that pin lifts the path,
-and the worst hold of the fast model session is that of sign-off, on a
-path inside the block (section 3.3). The slacks of release 1.2's model
-sessions are given in runs/signoff_f7.rst.
+In release 1.0 the fast hold slack lies below that of sign-off because
+the inputs have no driving cell here, and its path starts at
+``smp_valid``. In releases 1.1 and 1.2 the buffer beside that pin lifts
+the path (section 3.3).
 
 2.3 Reference pins
 ------------------
@@ -266,18 +269,21 @@ the sign-off command's SDC library provides. The hand-off constraints are
 plain SDC with no ``source`` command. Each port budget in them counts from
 the clock pin of one register, given with ``-reference_pin``, which is the
 register of its clock nearest the mean arrival at the slow, typical and
-fast corners together. The pins of F3 are the same in both modes.
+fast corners together. The pins are the same in both modes, and those
+of the committed views (run V3) are given below.
 
-============  ================================================================  ============
-Clock         Reference pin                                                     Slow arrival
-============  ================================================================  ============
-``clk``       ``u_rotator.cordic[4].iteration_pair.out_angle[11]$_DFF_P_/CLK``  3.746 ns
-``ring_clk``  ``u_ring_node.ring_out_data[9]$_DFF_PN0_/CLK``                    0.965 ns
-============  ================================================================  ============
+============  ================================  ===============================================================
+Clock         Releases                          Reference pin
+============  ================================  ===============================================================
+``clk``       1.0, 1.1 and 1.2                  ``u_rotator.cordic[5].iteration_pair.out_y[7]$_DFF_P_/CLK``
+``ring_clk``  1.0 and 1.1                       ``u_ring_node.g_shadow[2].value[4]$_DFF_P_/CLK``
+``ring_clk``  1.2                               ``u_ring_node.g_counter_sync[15].u_sync.first_stage$_DFF_PN0_/CLK``
+============  ================================  ===============================================================
 
-In the views check of F3 these pins arrive within 1.5 ps of the sign-off
-command's mean at the slow and fast corners, and the bare timing of both
-modes gives the worst setup and hold slacks of sign-off within 1.2 ps.
+In F10's views checks these pins arrive within 7.0 ps of the sign-off
+command's mean at the slow and fast corners (clk at 3.757 ns at slow),
+and the bare timing of both modes gives the worst setup and hold slacks
+of sign-off within 8.0 ps.
 
 Sign-off picks the register nearest the mean at each corner on its own, so a
 port path in the hand-off constraints can differ from sign-off by the
@@ -832,16 +838,14 @@ SRAM pins (section 8). The items below are known and stay open.
   (section 8). The kit's extra DRC rules ran in runs of their own on
   release 1.0's GDS (F3), on release 1.1's (E3), and on both of F6's GDS
   files, with 0 markers of 862 rules each.
-* Synthesis is not repeatable byte for byte: Yosys numbers eight
-  interchangeable buffers in a different order from run to run. The layout
-  has the same cells, connections and placement each time, but the routing
-  differs a little (at most 0.2 ps of timing in F6), so a rebuilt database
-  can't be compared with the released one by its hash
-  (runs/signoff_f6.rst, section 2).
-* Release 1.2's whole run F7 failed only ``rebuilt`` on views from a trial
-  layout; its release run SO22 on F7's layout passed with views written
-  from that layout, and a whole ``make signoff`` with them is still owed
-  (runs/signoff_f7.rst).
+* Yosys names its pass-through buffers in an order that changes from
+  run to run, and the cause was not found. make puts the synthesis
+  netlist in a canonical order (scripts/canonical_netlist.py), so the
+  layouts repeat; the first builds of releases 1.0 and 1.1 (F3, E3), made
+  before, cannot be rebuilt byte for byte, and their views were written
+  again (runs/signoff_f10.rst, sections 2 and 3).
+* The kit's extra DRC rules have not run on release 1.2's GDS of the
+  repeatable build (runs/signoff_f10.rst, section 9).
 * In release 1.2 no bench run reaches the wrap of SATURATION_COUNT from 255
   to 0, nor a core reset in the three cycles between a burst's last beam
   and its count step. A torn Gray sample of the count at a core reset

@@ -235,7 +235,16 @@ Target                          Bad input                           Expected res
 ``make check-ports-fails``      Release 1.0's layout and views,     Pin capacitance (``smp_first``
                                 whose three far inputs the ECO of   203.4 fF) and first cell distance
                                 release 1.1 buffers                 (``smp_first`` 1,228.0 um) fail
+``canonical-netlist-fails``     Yosys's own synthesis netlist       The order check fails (62 of the
+(make target)                   (1_2_yosys.raw.v), before its       62 pass-through buffers of the
+                                buffers are put in canonical order  last block out of order); CI runs
+                                                                    it
 ==============================  ==================================  ==================================
+
+The canonical order check (scripts/canonical_netlist.py ``--check``) runs
+in every synthesis, after the buffers are renamed, and stops make if the
+netlist is not in canonical order. Its reason is given in the record of
+run F10 (runs/signoff_f10.rst, section 2).
 
 The port pin check (``make check-ports``, scripts/check_ports.py) measures
 release 1.1's final database and views. It reads each input's pin
@@ -336,7 +345,8 @@ rel12_e/so is ``--only design,bench`` on the copy of commit 1fdad41.
 rel12_b/so_cov is ``--only coverage,mutants`` on the copy before the three
 boundary bursts were added to the testbench. The model tests ran under
 pytest on a copy of the patched sources in rel12_f. The other checks of
-release 1.2 are left to its whole run, F7, whose record gives their figures.
+release 1.2 are left to its whole runs, F7 and F10, whose records give their
+figures.
 
 =================================  ===========================================  ==============
 Item                               Result                                       Run
@@ -384,7 +394,8 @@ copy, which is why it was written again. Its first copy left
 ``beam_valid``'s reset in, and the faults check of trial E8 (SO17) found
 that no run failed on it; the copy now removes the reset as the original
 does. The faults check with all eleven faults then passed 11 of 11 in
-SO18, in F7's SO21 and in the release run SO22 (runs/signoff_f7.rst).
+SO18, in F7's SO21 and in the release run SO22 (runs/signoff_f7.rst),
+and in F10's SO25 (runs/signoff_f10.rst).
 
 6 Misses and weaknesses
 =======================
@@ -440,7 +451,8 @@ Release 1.2 adds the items below.
   of specification section 5.
 * ``make function-1.2`` in CI runs design and bench only. Coverage and
   mutants of release 1.2 run in its sign-off runs (SO21 in F7: 99.79% of
-  lines, 99.015% of branches, mutants 30 of 30 and 19 of 20 in control). The patched model's tests run in ``make model-test-1.2``, which CI runs
+  lines, 99.015% of branches, mutants 30 of 30 and 19 of 20 in control;
+  SO25 in F10: the same figures). The patched model's tests run in ``make model-test-1.2``, which CI runs
   beside release 1.0's ``make model-test``.
 * In the copy, the model test that compares the cases with a fresh
   generation compares the patched generator with itself, because make has

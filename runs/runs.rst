@@ -96,6 +96,28 @@ SO20   16          Sign-off on E10  +1.243      0.000      +0.030     -         
 E11    16          ECO on E10       +1.243      0.000      +0.030     -          0      843,413
 SO21   16          Sign-off on E11  +1.243      0.000      +0.030     -          0      843,413
 SO22   16          Release on E11   +1.243      0.000      +0.030     -          0      843,413
+P19    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C14    16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R12    16          Route, repair    +1.251      0.000      +0.030     0          0      839,037
+E12    16          ECO on R12       +1.251      0.000      +0.030     -          0      839,098
+E13    16          ECO on E12       +1.251      0.000      +0.029     -          0      843,371
+E14    16          ECO, stopped     -           -          -          -          -      -
+E15    16          ECO, stopped     -           -          -          -          -      -
+E16    16          ECO on E12       +1.251      0.000      +0.039     -          0      843,404
+P20    16          Placement, stop  -5.195      -1541.889  -0.076     -          -      871,828
+P21    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C15    16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R13    16          Route, repair    +1.265      0.000      +0.033     0          0      838,913
+E17    16          ECO on R13       +1.265      0.000      +0.033     -          0      838,975
+E18    16          ECO on E17       +1.265      0.000      +0.033     -          0      843,281
+P22    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C16    16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R14    16          Route, repair    +1.265      0.000      +0.033     0          0      838,913
+SO23   16          Release on R14   +1.265      0.000      +0.033     -          0      838,913
+E19    16          ECO on R14       +1.265      0.000      +0.033     -          0      838,975
+SO24   16          Release on E19   +1.265      0.000      +0.033     -          0      838,975
+E20    16          ECO on E19       +1.265      0.000      +0.033     -          0      843,281
+SO25   16          Release on E20   +1.265      0.000      +0.033     -          0      843,281
 =====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -189,3 +211,21 @@ The records below give the cause and the decision of each run.
   SO21 its sign-off run, which failed only ``rebuilt``, on views written
   from E9. SO22 is release 1.2's release run on E11 with views written
   from E11
+* P19, C14, R12 and E12 to E16: signoff_f10.rst, sections 3 and 4, run
+  V1: release 1.0's flow on the synthesis netlist of one Yosys thread
+  (820e5f41), release 1.1's ECO on it (E12) and release 1.2's ECO on E12:
+  E13 without the hold closure (repeated in a second folder, byte for
+  byte), E14 and E15 stopped in the closure, and E16 with it. P19 and
+  C14 repeat P18 and C13 figure for figure
+* P20: signoff_f10.rst, section 2, run V2: release 1.0's placement on the
+  first canonical netlist, which renamed 1,518 buffers; stopped after
+  scan stitching
+* P21, C15, R13, E17 and E18: signoff_f10.rst, section 3, run V3, the
+  repeatable build on the canonical netlist (commit c0f2e4e), whose
+  views of all three releases are committed (59ff45e). E18's hold closure
+  found no endpoint under 0.032 ns
+* P22, C16, R14, SO23, E19, SO24, E20 and SO25: signoff_f10.rst, the
+  stages of run F10, which is ``make signoff SIGNOFF_ARGS=--release`` on
+  a clean checkout of commit 59ff45e. Every database is byte-identical to
+  V3's. SO23, SO24 and SO25 are the sign-off command's runs with the
+  release bars on releases 1.0, 1.1 and 1.2, and all three passed

@@ -12,7 +12,7 @@ doc/interface.rst, and its use in the chip in doc/integration.rst.
 
 <img src="runs/monza_ddp_final.png" alt="Routed monza_ddp, SRAM rows north and south, pipeline across the channel" width="480">
 
-The current release is **1.2** (commit dd03461). It adds the ring
+The current release is **1.2** (commit 59ff45e). It adds the ring
 register SATURATION_COUNT at offset 0xD, which counts the bursts in which
 the output scaling clipped a beam, and reads IDENT 0xDD0002. The change was
 made as a functional ECO on release 1.1's routed layout: the frozen RTL and
@@ -21,30 +21,29 @@ eco/release-1.2/ that make applies to a copy, and eco/saturation_count.tcl
 copies the changed and new registers' cones into the routed database. The
 ports, pins and outline are those of release 1.1.
 
-Run F7, `make signoff` on a clean checkout of 6f6b713 with an empty build
-folder, rebuilt releases 1.0, 1.1 and 1.2. Releases 1.0 and 1.1 printed
-SIGNOFF PASS, every project check of all three passed, and release 1.2's
-sign-off command passed 31 checks and failed one, `rebuilt`: the committed
-views had been written from a trial on another release 1.1 database. They
-were written again from F7's own layout, and the sign-off command's
-release run on that layout, SO22, printed **SIGNOFF PASS** with 33
-checks, `rebuilt` and `record` among them. The whole `make signoff` with
-those views is still owed (runs/signoff_f7.rst).
+Run F10, `make signoff` with the release bars (`SIGNOFF_ARGS=--release`)
+on a clean checkout of 59ff45e with an empty build folder, rebuilt
+releases 1.0, 1.1 and 1.2 from synthesis on and printed **SIGNOFF PASS**
+for all three configurations, `rebuilt` and `record` among their checks,
+with every project check passing (runs/signoff_f10.rst). The build
+repeats byte for byte: make puts the synthesis netlist's last block of
+pass-through buffers in a canonical order, and the views of all three
+releases were written from that build.
 
 ## Targets
 
 The table holds each target of the specification against its figure for
-release 1.2 from run F7 (runs/signoff_f7.rst).
+release 1.2 from run F10 (runs/signoff_f10.rst).
 
-| Target | Limit | Measured (release 1.2, F7) |
+| Target | Limit | Measured (release 1.2, F10) |
 |---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | +1.243 ns |
-| Hold at every corner, both modes | >= 0 | +0.030 ns worst (fast corner) |
+| Core clock, setup at slow (1.08 V, 125 C) | 9.71 ns, WNS >= 0 | +1.265 ns |
+| Hold at every corner, both modes | >= 0 | +0.033 ns worst (fast corner) |
 | Ring clock, 25 MHz, and shift at 25 MHz | met | met |
 | Port budgets, port register skew | 0.5 ns at slow | 0.432 ns on clk |
-| Input pins | at most 20 fF at slow, first cell within 50 um | at most 13.0 fF (smp_first); within 41.0 um |
+| Input pins | at most 20 fF at slow, first cell within 50 um | at most 13.0 fF (smp_first); first cells within 49.4 um (worst of inputs and outputs) |
 | Output pins | driver within 50 um | within 49.4 um (`beam_q[13]`) |
-| Hold from every input at fast, without a driver | >= 0 | +0.057 ns (with the sign-off driver +0.062 ns) |
+| Hold from every input at fast, without a driver | >= 0 | +0.056 ns (with the sign-off driver +0.061 ns) |
 | Burst to last beam (`bench_burst_cycles`) | <= 8,320 cycles | 8,296 |
 | Latency, read issue to beam (`bench_latency_cycles`) | <= 113, fixed | 102 on every column |
 | Outline | frozen at RTL freeze | die 2313.12 x 1542.24 um, 3,567,386 um2 (locked goal met) |
@@ -54,17 +53,17 @@ release 1.2 from run F7 (runs/signoff_f7.rst).
 | Crossings | every one listed and bounded | all listed, the new Gray count among them |
 | Scan | four chains, full scan | four chains of 1,348 to 1,349 flops, shift simulation and chain file pass |
 | Static IR drop | <= 3% per rail | 0.065% |
-| Idle power | <= 15% of full load | 7.20% (3.006 mW idle, 41.781 mW busy) |
-| Clock tree budget | skew <= 0.971 ns, insertion <= 4.855 ns | skew 0.736 ns clk, 0.103 ns ring_clk; insertion at most 4.206 ns |
+| Idle power | <= 15% of full load | 7.20% (3.009 mW idle, 41.789 mW busy) |
+| Clock tree budget | skew <= 0.971 ns, insertion <= 4.855 ns | skew 0.728 ns clk, 0.105 ns ring_clk; insertion at most 4.198 ns |
 | DRC (kit deck, no waiver) | clean | 0 markers of the main deck |
-| LVS | clean | 0 opens, 0 shorts, 0 port faults; 207,478 instances, 55,493 nets |
-| ECO goals | derived from the patch | cells added 476 (at most 600), removed 293 (397), nets rerouted 1,186 (1,500) |
+| LVS | clean | 0 opens, 0 shorts, 0 port faults; 207,438 instances, 55,487 nets |
+| ECO goals | derived from the patch | cells added 476 (at most 600), removed 293 (397), nets rerouted 1,193 (1,500) |
 | Frozen against release 1.1 | ports, pins, pin order, outline, placement, clock tree | kept, with the 293 removed gates and 42 new clock sinks excepted |
 
 Bench, gate-level simulation, coverage (99.79% of lines, 99.0% of
 branches), mutants, equivalence with the patched synthesis netlist and RTL,
 and the eleven planted faults come from the same run. The power figure of
-the sign-off command is 40.30 mW over the whole workload at the typical
+the sign-off command is 40.31 mW over the whole workload at the typical
 corner.
 
 ## Releases
@@ -74,23 +73,27 @@ signoff` rebuilds and signs off all of them.
 
 | Release | Commit | Change | Sign-off run |
 |---|---|---|---|
-| 1.0 | 93165e0 | The design, from the frozen RTL (d816140) and flow | F4, SO7 (runs/signoff_f4.rst) |
-| 1.1 | 4e785c9 | Port buffer ECO: a buffer beside each of the three inputs whose first cell lay far inside | F6, SO15 (runs/signoff_f6.rst, runs/signoff_f5.rst) |
-| 1.2 | dd03461 | Functional ECO: SATURATION_COUNT at ring offset 0xD, IDENT 0xDD0002 | F7, SO22 (runs/signoff_f7.rst) |
+| 1.0 | 93165e0 | The design, from the frozen RTL (d816140) and flow | F4, SO7 (runs/signoff_f4.rst); rebuilt in F10, SO23 |
+| 1.1 | 4e785c9 | Port buffer ECO: a buffer beside each of the three inputs whose first cell lay far inside | F6, SO15 (runs/signoff_f6.rst, runs/signoff_f5.rst); rebuilt in F10, SO24 |
+| 1.2 | 59ff45e | Functional ECO: SATURATION_COUNT at ring offset 0xD, IDENT 0xDD0002 | F10, SO25 (runs/signoff_f10.rst) |
 
 Release views (LEF, slow and fast Liberty) are committed in views/ for the
 current release and in views/release-1.1/ and views/release-1.0/ for the
-earlier ones. The run table is runs/runs.rst.
+earlier ones. All three were written from the repeatable build at commit
+59ff45e (run V3), since the first builds of releases 1.0 and 1.1 can't be
+rebuilt byte for byte. The run table is runs/runs.rst.
 
 ## Open points
 
-Each is written up in runs/signoff_f7.rst (section 8) and the earlier run
+Each is written up in runs/signoff_f10.rst (section 9) and the earlier run
 records it names.
 
-- Synthesis is not repeatable byte for byte: Yosys numbers eight
-  interchangeable buffers differently from run to run, so a rebuilt
-  database differs a little from an earlier one (at most 0.2 ps of timing
-  in F6). Release 1.0's flow is frozen, so this stays.
+- Yosys names its last pass-through buffers in an order that changes from
+  run to run, and the cause was not found. make puts that block of the
+  synthesis netlist in a canonical order (scripts/canonical_netlist.py),
+  so the layouts repeat. The first builds of releases 1.0 and 1.1 (F3,
+  E3) came before it and can't be rebuilt byte for byte, so the views of
+  all three releases were written again from the repeatable build.
 - The patched synthesis names one FFT delay line's flops differently from
   release 1.0's (four words of 36 bits there, two of 72 here).
   eco/cone_patch.py pairs them by their input functions, and the sign-off
@@ -102,12 +105,15 @@ records it names.
   or a core reset in the three cycles between a burst's last beam and its
   count step, and +32,767 cannot leave unclipped at the default data width,
   so only -32,768 is covered as an unclipped full-scale part.
-- Hold at the fast corner keeps +0.030 ns, the margin that the repair
-  after routing aims at.
+- Hold at the fast corner is +0.033 ns in all three releases. The
+  release 1.0 flow's repair aims at +0.030 ns, and a rebuild can end a
+  little under it, so release 1.2's ECO closes hold on its extracted
+  layout.
 - The kit's density rules are not part of the configuration and the block
   has no metal fill, so the chip's fill must cover it. The kit's extra DRC
   rules are left out of the configurations and run on their own
-  (`make signoff-extra-rules`).
+  (`make signoff-extra-rules`); they have not run on the release 1.2 GDS
+  of the repeatable build.
 - The cell count is 41,981 against the planning estimate of about
   32,000.
 - The equivalence and RTL checks compare with scan held off. Scan is
@@ -137,7 +143,7 @@ calls.
 
 | Command | Result |
 |---|---|
-| `make ci` | The landing checks: model tests of releases 1.0 and 1.2, both benches, coverage and mutants, a four-state simulation, the flow through placement, the floorplan check and its failure on a bad input, the flow guards, and `signoff run --early` |
+| `make ci` | The landing checks: model tests of releases 1.0 and 1.2, both benches, coverage and mutants, a four-state simulation, the flow through placement, the floorplan check and its failure on a bad input, the flow guards, the canonical netlist check on Yosys's own netlist, and `signoff run --early` |
 | `make signoff` | Releases 1.0, 1.1 and 1.2 from synthesis on (build/monza_ddp, build/monza_ddp_eco, build/release-1.2), each signed off with its hand-off views and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make gds` | Release 1.0's flow, stage by stage (`synth`, `floorplan`, `place`, `stitch`, `cts`, `route`, `gds`) |
 | `make eco`, `make eco-gds` | Release 1.1's port buffer ECO and its GDS |

@@ -15,7 +15,7 @@ over the register ring on its south edge.
 
 Every figure in this document names the run that measured it.
 
-Three releases stand. **Release 1.2**, commit dd03461, is the one to
+Three releases stand. **Release 1.2**, commit 59ff45e, is the one to
 integrate; it is described below. **Release 1.1**, commit 4e785c9, is release 1.0's routed layout with one buffer added beside each of the three input
 pins whose first cell lay far inside the block (section 3.3), made by a
 scripted ECO on release 1.0's final database (``make eco``, eco/ and

@@ -92,14 +92,18 @@ inversion, flops in shift order with their clocks, and lockup latches.
 A sample is transferred at a rising edge of ``clk`` at which ``smp_valid``
 and ``smp_ready`` are both high. ``smp_valid`` may fall between samples at any
 time. While ``smp_valid`` is held high and the block is able to take a burst
-(IDLE or WRITE), ``smp_ready`` is high within four cycles and stays high until
-``smp_valid`` falls or the 8,192nd sample of the burst is accepted. A pulse
-offered without gaps is therefore taken at one sample per cycle after the
-first few cycles. After a gap of two or more cycles ``smp_ready`` returns in
-the fourth cycle of ``smp_valid``, and it can stay high for two cycles after
-``smp_valid`` falls. ``smp_ready`` falls at the edge that accepts the 8,192nd
-sample and stays low until the last beam of the burst has left. It is low
-during a core reset and for at least three cycles after it.
+(IDLE or WRITE), ``smp_ready`` is high from the fourth cycle of
+``smp_valid`` until ``smp_valid`` falls or the 8,192nd sample of the burst is
+accepted. A pulse offered without gaps is therefore taken at one sample per
+cycle after the first few cycles. In the first three cycles ``smp_ready`` is
+low after a gap of two or more cycles, and can be high or low after a gap of
+one cycle. It can stay high for two cycles after ``smp_valid`` falls.
+``smp_ready`` falls at the edge that accepts the 8,192nd sample and stays low
+until the burst's count step, three cycles after its last beam, so with
+``smp_valid`` held high it is high again in the fourth cycle after the last
+beam. It is low during a core reset and at the first five rising edges of
+``clk`` after ``rst_n`` rises, and with ``smp_valid`` held high it is high at
+the sixth.
 
 A burst is 64 pulses of 128 samples in arrival order. Framing is set by
 ``smp_first`` alone.
@@ -122,7 +126,8 @@ zero whenever ``beam_meta_valid`` is low. The range-FFT block delays them by
 L to align them with the column's first beam.
 
 The values are those of the reference model (specification, section 2) for
-the burst's samples and the active coefficients at its start.
+the burst's samples and the coefficients that its start makes active, so a
+burst whose start takes a commit uses the committed set.
 
 4 Register ring
 ===============
@@ -212,7 +217,7 @@ ring, its rules are these.
   written mask.
 * A write to COMMIT is accepted as ARM only with data 0x000001, with all six
   mask bits set, and with the request and the synchronized acknowledge low.
-  ARM sets the request.
+  ARM sets the request. Any other write to COMMIT is refused.
 * When the synchronized acknowledge rises, the request falls and the written
   mask is cleared. The next ARM therefore needs six new writes.
 * The ring reset clears the request and the written mask.

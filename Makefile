@@ -239,7 +239,7 @@ function:
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early -j $(NUM_CORES)
 
-ci: model-test model-test-1.2 function function-1.2 four-state check-floorplan check-floorplan-fails flow-guards-fail canonical-netlist-fails early
+ci: model-test model-test-1.2 model-test-1.3 function function-1.2 function-1.3 four-state check-floorplan check-floorplan-fails flow-guards-fail canonical-netlist-fails early
 
 # The canonical order check must reject Yosys's own netlist, whose buffers
 # are not in canonical order.
@@ -376,6 +376,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_LOG   = $(BUILD_DIR)/logs/signoff_run.log
 SIGNOFF_10_LOG = $(BUILD_DIR)/logs/signoff_release_1.0.log
 SIGNOFF_11_LOG = $(BUILD_DIR)/logs/signoff_release_1.1.log
+SIGNOFF_12_LOG = $(BUILD_DIR)/logs/signoff_release_1.2.log
 
 .PHONY: signoff-1.0 signoff-1.1
 
@@ -384,9 +385,13 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) --no-print-directory signoff-1.0 > $(SIGNOFF_10_LOG) 2>&1 & part10=$$!; \
 	$(MAKE) --no-print-directory eco-gds || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 > $(SIGNOFF_11_LOG) 2>&1 & part11=$$!; \
-	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory eco-gds-1.2 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.2 > $(SIGNOFF_12_LOG) 2>&1 & part12=$$!; \
+	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
+	wait $$part12 || status=1; \
 	wait $$part11 || status=1; \
 	wait $$part10 || status=1; \
+	echo "=== Release 1.2 ==="; cat $(SIGNOFF_12_LOG); \
 	echo "=== Release 1.1 ==="; cat $(SIGNOFF_11_LOG); \
 	echo "=== Release 1.0 ==="; cat $(SIGNOFF_10_LOG); \
 	exit $$status
@@ -445,6 +450,7 @@ include mk/clock_tree.mk
 include mk/idle_power.mk
 include mk/eco.mk
 include mk/release_1_2.mk
+include mk/release_1_3.mk
 
 # ---------------------------------------------------------------------------
 # Clean

@@ -168,12 +168,15 @@ set_false_path -hold \
     -from [get_cells {u_sequencer.commit_acknowledge*}] \
     -to   [get_pins {u_ring_node.u_acknowledge_sync.first_stage*/D}]
 
-# Shadow coefficients, loaded into the active registers only while the
-# synchronized request holds them steady
+# Shadow coefficients, copied into the active registers only while the
+# synchronized request is high. The ring node loads none from ARM until the
+# acknowledge returns, nor while its reset holds it, so a request that a
+# ring reset has cleared meets steady values in the core cycles it still
+# shows (release 1.3).
 set_max_delay $clk_period -ignore_clock_latency \
     -from [get_cells {u_ring_node.g_shadow*.value*}] \
     -to   [get_pins {u_sequencer.coefficient*/D}]
-# The shadow registers are steady for the whole handshake.
+# The shadow registers are steady whenever the core copies them.
 set_false_path -hold \
     -from [get_cells {u_ring_node.g_shadow*.value*}] \
     -to   [get_pins {u_sequencer.coefficient*/D}]

@@ -150,7 +150,7 @@ node's window (``ring_in_addr[7:4]`` equal to 4, set by the parameter
 A beat in the window is handled whatever its ``ring_in_ack``, so
 ``ring_out_ack`` shows this node's answer alone. Other beats pass unchanged.
 During a ring reset every ``ring_out_*`` is low and incoming beats are
-dropped. The node leaves reset at the second rising edge of ``ring_clk`` after
+dropped: they change no register. The node leaves reset at the second rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises, and beats at those two edges are dropped as during the
 reset. Cycle counts after a reset in this document are rising edges of the
 domain's own clock after the reset pin rises. An asynchronous release can add
@@ -228,8 +228,12 @@ ring, its rules are these.
 ----------------
 
 Status reads are those of offsets 0x7 to 0xA, and in release 1.2 also of
-offset 0xD. They are refused while the core is in reset and in the first four
-ring cycles after ``rst_n`` is released, and acknowledged from the fifth.
+offset 0xD. The node takes the core-in-reset flag through one ring-clock
+register, so a status read at the first ring edge after ``rst_n`` falls is
+still acknowledged, with the counts from before the reset. From the second
+ring edge after ``rst_n`` falls, status reads are refused while the core is in
+reset and in the first four ring cycles after ``rst_n`` is released, and
+acknowledged from the fifth.
 After ``ring_rst_n`` is released, beats in the first two ring cycles are
 dropped (section 4.1), status reads in the third to eighth are refused while
 the ring synchronizers refill, and they are acknowledged from the ninth. An
@@ -295,10 +299,16 @@ written since the last commit or ring reset
 ARM while a commit is in progress               Refused
 Shadow writes and ARM in consecutive ring       Writes refused during the commit leave their
 cycles while a commit finishes                  mask bits clear, so the ARM is refused
-Status read during a core reset or just after   Refused (section 4.4)
+Status read at the first ring edge after        Acknowledged with the counts from before the
+``rst_n`` falls                                 reset (section 4.4)
+Status read later during a core reset or just   Refused (section 4.4)
+after
 Status read just after a ring reset             Refused (section 4.4)
 Ring reset during a shadow write                The write is lost, the mask is cleared, and ARM
                                                 is refused until six writes
+Shadow write during a ring reset or at the two  Dropped. The shadow register keeps its value,
+ring edges after its release                    and a commit that the core takes meanwhile
+                                                copies the armed set
 Ring reset during a commit                      The request is cleared. A copy the core has
                                                 begun completes and counts in COMMIT_COUNT
 Core reset with a commit pending                The commit is taken at the first burst start

@@ -310,9 +310,17 @@ core can copy them. A written mask records which of the six shadow registers
 have been written since the last ring reset or completed commit, and ARM is
 refused until all six bits are set. Each ARM therefore needs six accepted
 writes since the previous commit, and a burst can never commit a mix of old
-and new shadow values. The shadow registers have no reset, so a ring reset
-cannot change them under a copy. Their contents are undefined after a ring
-reset until rewritten.
+and new shadow values. A ring reset clears the request, and the core can
+still take a commit in the three core cycles that its synchronizer takes to
+see the request fall. The shadow registers' clock gates stay shut while the
+ring node is in reset, from the assertion of ``ring_rst_n`` to the second
+ring edge after its release, so the node takes no shadow write for at least
+two ring cycles (80 ns) after the request falls, and a ring reset cannot
+change the shadow registers under a copy. The reset reaches the gates
+before its clearing of the request can open them, so a write beat at the
+ring edge at which ``ring_rst_n`` falls meets no pending request either, but
+it can still be taken in part. The shadow registers have no reset, and their
+contents are undefined after a ring reset until rewritten.
 
 A commit is taken only at a burst start (IDLE or WRITE), so coefficients never
 change under a burst that is still in the pipeline. The copy, the acknowledge
@@ -451,18 +459,23 @@ Shadow registers (144 bits)    ring to core          Qualified by the request
 Burst, commit, framing counts  core to ring          Gray code, one synchronizer a bit, one more register
 Saturation count (1.2)         core to ring          Gray code, one synchronizer a bit, one more register
 Busy flag                      core to ring          Two-flop synchronizer
-Core-in-reset flag             core to ring          Three-flop reset synchronizer from ``rst_n``
+Core-in-reset flag             core to ring          Three-flop reset synchronizer from ``rst_n``, then one register
 ``rst_n``, ``ring_rst_n``      pins to each domain   Reset synchronizer
 =============================  ====================  ==================================================
 
 The core-in-reset flag is asserted asynchronously by ``rst_n`` and released
-three ring cycles after it. The ring node holds the flag one ring cycle
-longer than its synchronizer, because a core reset shorter than a ring cycle
-can tear the Gray sample taken at the first ring edge after the release. A
-core reset clears the Gray counters in one step that can change several bits,
-so a ring sample taken at that moment can be torn. The torn value needs three
-ring edges to reach the read register, and the flag blocks status reads for
-at least that long.
+three ring cycles after it. The ring node reads it only through one
+ring-clock register, whose output alone decides whether a status read is
+served, so the acknowledge and the data of a beat follow one decision. The
+register passes the assertion on at the first ring edge after ``rst_n``
+falls, so a status read at that edge is still acknowledged, with counts from
+before the reset. A core reset clears the Gray counters in one step that can
+change several bits, so a ring sample taken at that moment can be torn. The
+torn value needs three ring edges to reach the read register, and status
+reads are refused from the second. After the release, the register holds the
+flag one ring cycle longer than its synchronizer, because a core reset
+shorter than a ring cycle can tear the Gray sample taken at the first ring
+edge after the release.
 
 Scan chain 3 passes from ``clk`` to ``ring_clk`` and back through two lockup
 latches. In ``func`` the paths through them are bounded by one core period

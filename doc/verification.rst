@@ -59,6 +59,14 @@ Case                    Contents                                            Step
                         burst's last beam alone
 ======================  ==================================================  ====
 
+Release 1.3's testbench patch (section 2) adds one case to the generator,
+``ring_reset_shadow``. It holds the samples of ``scene_a`` and the
+coefficients that the run of the same name arms. A copy of its R0 with bit
+23 inverted turns every odd column by half a turn, so a torn R0 shows in the
+beams. The generator then writes 12 cases (48 files), and the case counts of
+the model tests are raised to match. The 67 model tests pass on release
+1.3's copy (``make model-test-1.3``).
+
 2 Testbench
 ===========
 
@@ -142,11 +150,70 @@ Burst  Case                    Event                                       BURST
 9      ``last_beam_clipped``   The last beam alone clipped                 5            3
 =====  ======================  ==========================================  ===========  ================
 
+Release 1.3's testbench is a third patch (eco/release-1.3/bench.patch).
+Make applies it after release 1.2's patches and release 1.3's RTL change,
+in build/release-1.3/src (``make release-1.3-src``). The new run
+``ring_reset_shadow`` takes one of the 12 bench runs, so ``framing`` now
+runs after ``gaps`` in the same simulation. The plusarg ``+next=framing``
+starts it once ``gaps`` has ended, from both resets again and with the
+bench's burst counts cleared. Release 1.3's ring node reads the
+core-in-reset flag only through one ring-clock register, so a status read at
+the first ring edge after ``rst_n`` falls is still acknowledged, with the
+counts from before the reset (Monza-DDP interface, section 4.4). The changes
+to the runs of release 1.2 are listed below.
+
+===========================  ====================================================
+Run                          Change in release 1.3
+===========================  ====================================================
+Reads across a core reset    A status read at the first ring edge after
+                             ``rst_n`` falls is required, and it must be
+                             acknowledged with the value from before the reset
+                             (table below). From the second edge, reads are
+                             refused during the reset and in ring cycles 1 to 4
+                             after its release and acknowledged from the sixth,
+                             as in release 1.2. The reset falls 0.2 to 1.2 core
+                             cycles after the falling ring edge at which the
+                             train drives its first read, so that this read
+                             meets the first ring edge after ``rst_n`` falls
+``gaps`` (seed 1)            Shares its run with ``framing`` (``+next``)
+``framing``                  Runs after ``gaps``, from both resets again
+===========================  ====================================================
+
+The read at the first ring edge after ``rst_n`` falls expects the values
+below, which the bench knows from before the reset.
+
+=====================  ============================  ========================================
+Run                    Register                      Value before the reset
+=====================  ============================  ========================================
+``core_reset_commit``  COMMIT_COUNT                  0, ARM set and no burst started
+``core_reset_write``   COMMIT_COUNT                  1
+``core_reset_read``    COMMIT_COUNT                  1
+``status_reset``       STATUS, then each count       0. The core is idle before the first
+                                                     reset, and each later reset follows one
+                                                     that cleared the counts
+``saturation_count``   SATURATION_COUNT              2, from bursts 1 and 3
+=====================  ============================  ========================================
+
+The new run ``ring_reset_shadow`` covers shadow writes that meet a ring
+reset (Monza-DDP interface, section 5). It commits the coefficients of the
+case ``ring_reset_shadow`` and offers its burst from idle. A ring reset of
+20 ns is placed around a ring edge that falls between 2 ns after the core
+edge before the planned burst start and 0.5 ns before the start, and a write
+of R0 with bit 23 inverted meets that edge. The burst must start in the
+planned core cycle, take the commit and leave with the armed set. The six
+shadow registers must then read the armed values and COMMIT_COUNT must read
+1, and ARM is refused. The run then writes the inverse of each shadow
+register at every ring edge of a ring reset and at the two edges after its
+release, in three passes that start two registers apart, so that every
+register meets both edges after a release once. The written mask must stay
+clear, every shadow register must keep its value, and ARM is refused.
+
 CI (``make ci``) runs the bench of each RTL through the sign-off command.
 ``make function`` runs release 1.0's with ``--only
 lock,design,bench,coverage,mutants``, and ``make function-1.2`` builds the
 patched copy and runs release 1.2's with ``--only design,bench``, into
-build/signoff-function-1.2.
+build/signoff-function-1.2. ``make function-1.3`` does the same for release
+1.3, into build/signoff-function-1.3.
 
 3 Planted faults
 ================
@@ -195,6 +262,21 @@ Fault                       Finding  Planted change                            C
                                      leaves at 32,767 or -32,768, clipped or
                                      not
 ==========================  =======  ========================================  ======================
+
+Release 1.3's sign-off configuration plants release 1.2's eleven faults and
+one of its own in release 1.3's copy (``RELEASE_1_3_FAULT``). Release 1.3's
+patch rewrote the sequencer comment that S3's patch takes as context, so
+S3's patch no longer applies there. It is written again against the
+patched sequencer as s3_coefficients_unreset_1_3.patch, with the same
+change. The new fault is listed below.
+
+==============================  =======  ====================================  =====================
+Fault                           Finding  Planted change                        Caught by
+==============================  =======  ====================================  =====================
+``rel13_shadow_load_in_reset``  None     The shadow clock gates open on write  ``ring_reset_shadow``
+                                         beats while the ring node is in
+                                         reset
+==============================  =======  ====================================  =====================
 
 4 Scan shift and four-state simulations
 =======================================
@@ -397,6 +479,47 @@ does. The faults check with all eleven faults then passed 11 of 11 in
 SO18, in F7's SO21 and in the release run SO22 (runs/signoff_f7.rst),
 and in F10's SO25 (runs/signoff_f10.rst).
 
+Release 1.3's figures come from a run of the sign-off command on
+signoff/monza_ddp_1_3.toml with ``--only design,bench`` on the patched copy,
+and from the model tests on the same copy.
+
+=================================  ===========================================
+Item                               Result
+=================================  ===========================================
+Design check                       14 of 14 items pass
+Bench runs                         12 of 12 pass (16 of 16 items, 26 s)
+``burst_cycles``                   8,296 (limit 8,320)
+``latency_cycles``                 102 on every column (limit 113)
+Model tests                        67 of 67 pass
+Cases                              12 written
+=================================  ===========================================
+
+Each of the twelve faults of release 1.3's configuration was built into the
+copy with ``RELEASE_1_3_FAULT`` and made its named run fail in a ``--only
+design,bench`` run. Release 1.0's S3 patch was confirmed not to apply to
+the copy. The first mismatch of the two faults that are new to release
+1.3's copy is given below.
+
+===============================  =====================  ==================================
+Fault                            Run                    First mismatch
+===============================  =====================  ==================================
+``s3_coefficients_unreset``      ``core_reset_write``   ``scene_a_zero`` column 0 position
+(release 1.3's patch)                                   0: beam b312 008a, expected 0876
+                                                        fdf4
+``rel13_shadow_load_in_reset``   ``ring_reset_shadow``  Shadow register after a write in
+                                                        the ring reset (offset 3) reads
+                                                        e00000, expected 600000
+===============================  =====================  ==================================
+
+The read at the first ring edge after ``rst_n`` falls was checked against
+two changes to a scratch copy of release 1.3's ring node, which are not kept
+as fault patches. With ``core_running`` put back into the status read
+guard, as in release 1.2, five runs failed, ``core_reset_commit`` first with
+"status read at offset 9 refused at the first ring edge after rst_n falls".
+With COMMIT_COUNT read as zero once the core-in-reset flag is low,
+``core_reset_write`` and ``core_reset_read`` failed with "status offset 9
+reads 000000 at the first ring edge after rst_n falls, expected 000001".
+
 6 Misses and weaknesses
 =======================
 
@@ -461,3 +584,18 @@ Release 1.2 adds the items below.
 * The faults of release 1.2 are planted in the patched copy by make, and
   the S2 copy for the patched corrector had to be written again once
   (section 5).
+
+Release 1.3 adds the items below.
+
+* Each core reset beside a read train falls 8 to 18 ns before the ring edge
+  that serves the first read after it, never just before that edge. In a
+  zero-delay simulation the answer at that edge does not depend on the
+  distance, because the node decides it from a register.
+* At the first ring edge after ``rst_n`` falls, STATUS, BURST_COUNT and
+  FRAMING_ERRORS are read only in ``status_reset``, where their values
+  before the reset are zero. A value other than zero is checked at that
+  edge for COMMIT_COUNT and SATURATION_COUNT alone (section 2).
+* Release 1.3's faults were run one by one with ``--only design,bench``,
+  not through the faults check of the sign-off command. The runs of
+  section 5 did not include coverage, mutants or the netlist checks of
+  release 1.3.

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# picture_1_2.tcl  Picture of the cells that release 1.2 added
+# picture_1_2.tcl  Picture of the cells that an ECO added
 # ---------------------------------------------------------------------------
 #
 # Runs in OpenROAD's GUI (openroad -gui, offscreen), whose highlights only

@@ -126,13 +126,13 @@ max = 1500
 # -----------------------------------------------------------------------------
 # Committed views
 # -----------------------------------------------------------------------------
-# Release 1.2's abstract and timing models in views/ were copied there from
-# the ECO's build by make views-release-1.2 and must stay equal to the ones
-# built.
+# Release 1.2's abstract and timing models in views/release-1.2/ were
+# copied there from the ECO's build by make views-release-1.2 and must stay
+# equal to the ones built.
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/release-1.2/*.lef"
 built = "build/release-1.2/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release-1.2/*.lib"
 built = "build/release-1.2/views/*.lib"

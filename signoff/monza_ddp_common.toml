@@ -49,7 +49,7 @@ reason = "scan flops replace the registers after the floorplan and the chains ar
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a reset synchronizer in each domain"
+reason = "asynchronous assertion, release through a reset synchronizer in each domain; from release 1.3 the core-in-reset flag, rst_n's synchronizer in the ring domain, reaches the ring node's logic only through one ring-clock register"
 
 [[crossing]]
 scheme = "other"
@@ -80,7 +80,7 @@ reason = "busy level into a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.g_shadow*.value"]
-reason = "shadow coefficients, copied by the core only while the synchronized request holds them steady"
+reason = "shadow coefficients, copied by the core only while the synchronized request is high; the ring node loads none from ARM until the acknowledge returns, and from release 1.3 none while its own reset holds it, which covers the core cycles in which a request that a ring reset cleared still shows"
 
 # Scan port budgets in the functional mode, where the chains are idle
 [[timing.port]]

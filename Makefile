@@ -367,9 +367,14 @@ four-state-fails:
 # and its hand-off views: release 1.0, the layout that the frozen flow
 # builds; release 1.1, the port buffer ECO on that layout (mk/eco.mk); and
 # release 1.2, the saturation count ECO on release 1.1's layout
-# (mk/release_1_2.mk). Release 1.0's part starts once its GDS is built,
-# release 1.1's once its ECO is done, and release 1.2's ECO runs beside
-# them. Every part runs, and the target fails if any part fails.
+# (mk/release_1_2.mk); and release 1.3, the ring node ECO on release 1.2's
+# layout (mk/release_1_3.mk). Release 1.0's part starts once its GDS is
+# built and release 1.1's once its ECO is done. Release 1.3's ECO and
+# synthesis are built before release 1.2's part starts, because that part
+# checks release 1.2's sources again, and two makes that refresh the same
+# signature file at once collide. Release 1.3's part then runs without
+# file prerequisites. Every part runs, and the target fails if any part
+# fails.
 # SIGNOFF_ARGS passes options such as --record to every run.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
@@ -386,8 +391,9 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) --no-print-directory eco-gds || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 > $(SIGNOFF_11_LOG) 2>&1 & part11=$$!; \
 	$(MAKE) --no-print-directory eco-gds-1.2 || status=1; \
+	$(MAKE) --no-print-directory eco-gds-1.3 synth-1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 > $(SIGNOFF_12_LOG) 2>&1 & part12=$$!; \
-	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.3-run || status=1; \
 	wait $$part12 || status=1; \
 	wait $$part11 || status=1; \
 	wait $$part10 || status=1; \

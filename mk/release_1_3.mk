@@ -6,7 +6,7 @@
 RELEASE_1_3_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 .PHONY: release-1.3-src synth-1.3 eco-1.3 eco-gds-1.3 views-1.3 views-check-1.3 views-release-1.3 \
-        check-ports-1.3 signoff-1.3-checks four-state-1.3 model-test-1.3 function-1.3 frozen-check-1.3 flag-fanout-1.3 flag-fanout-fails picture-1.3 signoff-1.3
+        check-ports-1.3 signoff-1.3-checks four-state-1.3 model-test-1.3 function-1.3 frozen-check-1.3 flag-fanout-1.3 flag-fanout-fails picture-1.3 signoff-1.3 signoff-1.3-run
 
 REL13_DIR            = build/release-1.3
 REL13_SRC            = $(REL13_DIR)/src
@@ -216,6 +216,13 @@ signoff-1.3-checks:
 REL13_SIGNOFF_LOG = $(BUILD_DIR)/logs/signoff_run_1_3.log
 
 signoff-1.3: eco-gds-1.3 synth-1.3
+	$(MAKE) --no-print-directory signoff-1.3-run
+
+# No file prerequisite, so that make signoff can run it beside release
+# 1.2's part (Makefile, whole sign-off).
+signoff-1.3-run:
+	@test -f $(REL13_DIR)/6_final.gds || { echo "SIGNOFF FAIL: no layout $(REL13_DIR)/6_final.gds"; exit 1; }
+	@test -f $(REL13_DIR)/synth/1_synth.v || { echo "SIGNOFF FAIL: no netlist $(REL13_DIR)/synth/1_synth.v"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory views-1.3 || { echo "OWN CHECK FAILED: release 1.3 views"; status=1; }; \
 	signoff run $(REL13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(REL13_SIGNOFF_LOG) 2>&1 & run=$$!; \

@@ -383,9 +383,14 @@ SIGNOFF_10_LOG = $(BUILD_DIR)/logs/signoff_release_1.0.log
 SIGNOFF_11_LOG = $(BUILD_DIR)/logs/signoff_release_1.1.log
 SIGNOFF_12_LOG = $(BUILD_DIR)/logs/signoff_release_1.2.log
 
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: signoff-home signoff-1.0 signoff-1.1
 
-signoff: $(BUILD_DIR)/6_final.gds
+# Magic's LVS extraction crashes when HOME is unset, so make signoff stops
+# at once then.
+signoff-home:
+	@test -n "$$HOME" || { echo "SIGNOFF FAIL: HOME is unset, and Magic's LVS extraction crashes without it; set it to any folder"; exit 1; }
+
+signoff: signoff-home $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 > $(SIGNOFF_10_LOG) 2>&1 & part10=$$!; \
 	$(MAKE) --no-print-directory eco-gds || status=1; \

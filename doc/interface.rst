@@ -160,9 +160,9 @@ one.
 ----------------
 
 Offsets are ``ring_in_addr[3:0]``. Registers marked status are read from the
-core through synchronizers (section 4.4). The map of release 1.2 is given
-below. Releases 1.0 and 1.1 have the same map without SATURATION_COUNT, and
-their IDENT differs.
+core through synchronizers (section 4.4). The map of releases 1.2 and 1.3 is
+given below. Releases 1.0 and 1.1 have the same map without
+SATURATION_COUNT, and their IDENT differs.
 
 ======  ==================  ======  =====  =======================================
 Offset  Name                Access  Bits   Function
@@ -186,7 +186,7 @@ Offset  Name                Access  Bits   Function
                                            section 3.2)
 0xB     LATENCY             R       7      L, 102
 0xC     IDENT               R       24     Release identifier (table below)
-0xD     SATURATION_COUNT    R       8      Status, release 1.2 only. Bursts with
+0xD     SATURATION_COUNT    R       8      Status, releases 1.2 and 1.3. Bursts with
                                            a saturated beam part (section 4.6)
 ======  ==================  ======  =====  =======================================
 
@@ -204,6 +204,7 @@ Release    IDENT      Ring registers
 1.0        0xDD0001   Offsets 0x0 to 0xC
 1.1        0xDD0001   Offsets 0x0 to 0xC (port buffers only, same logic)
 1.2        0xDD0002   Offsets 0x0 to 0xD
+1.3        0xDD0002   Offsets 0x0 to 0xD (the ring node's reset mends, same map)
 =========  =========  =====================================================
 
 4.3 Commit
@@ -227,7 +228,7 @@ ring, its rules are these.
 4.4 Status reads
 ----------------
 
-Status reads are those of offsets 0x7 to 0xA, and in release 1.2 also of
+Status reads are those of offsets 0x7 to 0xA, and in releases 1.2 and 1.3 also of
 offset 0xD. The node takes the core-in-reset flag through one ring-clock
 register, so a status read at the first ring edge after ``rst_n`` falls is
 still acknowledged, with the counts from before the reset. From the second
@@ -259,7 +260,7 @@ core reset no further beam of the burst leaves.
 4.6 Saturation count
 --------------------
 
-SATURATION_COUNT (release 1.2) counts the bursts in which at least one part
+SATURATION_COUNT (releases 1.2 and 1.3) counts the bursts in which at least one part
 (``beam_i`` or ``beam_q``) of at least one beam was saturated. A part is
 saturated when its value before saturation lies outside -32,768 to 32,767
 (specification, section 2.7). A part that leaves as 32,767 or -32,768 without
@@ -316,9 +317,9 @@ Core reset with a commit pending                The commit is taken at the first
 Core reset during WRITE, READ or DRAIN          The burst is abandoned. Beams stop, and the
                                                 burst fails the rule of section 4.5
 Core reset during a burst with a saturated      SATURATION_COUNT and BURST_COUNT are cleared.
-beam part (release 1.2)                         The cut burst is counted by neither, and
+beam part (releases 1.2 and 1.3)                The cut burst is counted by neither, and
                                                 counting restarts with the next complete burst
-Ring reset during a burst (release 1.2)         SATURATION_COUNT is unchanged, and the burst
+Ring reset during a burst (releases 1.2, 1.3)   SATURATION_COUNT is unchanged, and the burst
                                                 is counted normally
 Read of SATURATION_COUNT in the first ring      Refused. Acknowledged from the fifth ring cycle
 cycle after a core reset                        (section 4.4), and zero until the next complete

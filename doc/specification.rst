@@ -177,7 +177,7 @@ RHE(v, F) for F > 0, v itself for F = 0 and v * 2 for F = -1. The result is
 saturated to the 16-bit range -32768 to 32767. Saturation happens at this
 point only. At W = 16 an unsaturated beam part is therefore always even. A
 part is saturated when the value before saturation lies outside the range,
-and release 1.2 counts the bursts with a saturated part (section 3.4).
+and releases 1.2 and 1.3 count the bursts with a saturated part (section 3.4).
 
 2.8 Word widths and the no-wrap proof
 -------------------------------------
@@ -277,7 +277,7 @@ closed. The sequencer opens them on a registered ``smp_valid``, and raises
 pipeline clocks are open from READ until the last beam has left. DRAIN lasts
 L + 3 cycles from the last read issue, so the beam output registers have been
 cleared before the pipeline gates close. BURST_COUNT counts one, and the busy
-bit falls, three cycles after the burst's last beam. In release 1.2
+bit falls, three cycles after the burst's last beam. In releases 1.2 and 1.3
 SATURATION_COUNT takes its step in the same cycle.
 
 3.2 Framing
@@ -330,7 +330,7 @@ accepted.
 3.4 Saturation count
 --------------------
 
-Release 1.2 counts the bursts in which at least one part of at least one beam
+Releases 1.2 and 1.3 count the bursts in which at least one part of at least one beam
 was saturated (section 2.7). The corrector registers a saturation bit beside
 each beam, high when the beam leaves with either part saturated. The
 sequencer holds a burst flag that this bit sets. At the count step, the
@@ -402,7 +402,7 @@ of each reset alone is given below.
 
 ``rst_n`` alone abandons the burst in progress and clears the sequencer, the
 pipeline controls, the six active coefficients and the burst, commit and
-framing-error counters. In release 1.2 it also clears SATURATION_COUNT and the
+framing-error counters. In releases 1.2 and 1.3 it also clears SATURATION_COUNT and the
 burst flag of section 3.4. The abandoned burst never reaches its count step,
 so neither BURST_COUNT nor SATURATION_COUNT counts it, even if a beam had
 saturated, and counting restarts with the next complete burst. ``smp_ready``,
@@ -418,12 +418,13 @@ document (Monza-DDP interface, section 4.5).
 ``ring_rst_n`` alone drops every ring beat, clears the commit request and the
 written mask and holds the ring outputs low. Processing goes on with the
 active coefficients, and the counters in the core are not changed. A burst in
-flight during a ring reset is counted in BURST_COUNT and, in release 1.2, in
+flight during a ring reset is counted in BURST_COUNT and, in releases 1.2 and 1.3, in
 SATURATION_COUNT as usual. A commit that the core had already begun can still
 complete in the first cycles of a ring reset, so the commit counter tells the
 controller which coefficients are active. Status reads, SATURATION_COUNT
 included, are not acknowledged until the ring's synchronizers have refilled
-after its reset, nor while the core is in reset. The exact ring cycles are
+after its reset, nor while the core is in reset from the second ring edge
+after ``rst_n`` falls. The exact ring cycles are
 given in the interface document (Monza-DDP interface, section 4.4).
 
 4.4 Modes
@@ -529,7 +530,10 @@ The RTL is frozen at the content of rtl/ in commit d816140. Later RTL changes
 need a reason from a report, a review or a failing test, and are listed here
 with it. None has been made to rtl/. Release 1.2's change (section 3.4) is a
 patch in eco/release-1.2, applied to a copy of the frozen sources for its
-functional ECO, so rtl/ still builds release 1.0.
+functional ECO, so rtl/ still builds release 1.0. Release 1.3's change
+(sections 3.3 and 5), found by a report of a shadow write that a burst took
+during a ring reset and of a status read torn at the assertion of
+``rst_n``, is a patch in eco/release-1.3, applied after release 1.2's.
 
 The frozen netlist, with every flop counted at the area of its scan twin,
 holds 725,327 um2 of standard cells beside 1,121,462 um2 of SRAM. At 53%

@@ -43,10 +43,10 @@ monza_ddp_1_3,bench_busy_to_ns,181276
 monza_ddp_1_3,bench_idle_from_ns,181573
 monza_ddp_1_3,bench_idle_to_ns,200987
 monza_ddp_1_3,bench_latency_cycles,102
-monza_ddp_1_3,cell_area_um2,843335
+monza_ddp_1_3,cell_area_um2,843320
 monza_ddp_1_3,core_area_um2,3.48429e+06
 monza_ddp_1_3,die_area_um2,3.56739e+06
-monza_ddp_1_3,excepted_endpoints,7499
+monza_ddp_1_3,excepted_endpoints,7497
 monza_ddp_1_3,exceptions,29
 monza_ddp_1_3,hold_slack_ns,0.033113
 monza_ddp_1_3,max_delays_ns,49.71
@@ -54,8 +54,8 @@ monza_ddp_1_3,period_ns,9.71
 monza_ddp_1_3,power_mw,40.3129
 monza_ddp_1_3,setup_slack_ns,1.2649
 monza_ddp_1_3,synth_cells,81069
-monza_ddp_1_3,timed_endpoints,18471
-monza_ddp_1_3,wire_length_um,2.38571e+06
+monza_ddp_1_3,timed_endpoints,18470
+monza_ddp_1_3,wire_length_um,2.38553e+06
 monza_ddp_eco,bench_burst_cycles,8296
 monza_ddp_eco,bench_busy_from_ns,21197
 monza_ddp_eco,bench_busy_to_ns,181276

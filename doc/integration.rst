@@ -15,8 +15,9 @@ over the register ring on its south edge.
 
 Every figure in this document names the run that measured it.
 
-Three releases stand. **Release 1.2**, commit 59ff45e, is the one to
-integrate; it is described below. **Release 1.1**, commit 4e785c9, is release 1.0's routed layout with one buffer added beside each of the three input
+Four releases stand. **Release 1.3**, commit 991638b, is the one to
+integrate; it is described at the end of this section. **Release 1.2**,
+commit 59ff45e, is described below it. **Release 1.1**, commit 4e785c9, is release 1.0's routed layout with one buffer added beside each of the three input
 pins whose first cell lay far inside the block (section 3.3), made by a
 scripted ECO on release 1.0's final database (``make eco``, eco/ and
 mk/eco.mk). The ECO moved, removed or resized no cell of release 1.0 but
@@ -84,6 +85,64 @@ Ports and outline  Unchanged: the same pins, pin order, pin shapes and         3
 The register map and the count's rules are given in the interface document
 (Monza-DDP interface, sections 4.2, 4.4 and 4.6).
 
+**Release 1.3** mends two faults of the ring node, which releases 1.0,
+1.1 and 1.2 carry:
+
+* A shadow write beat during a ring reset, or at the two ring edges after
+  its release, loads its shadow register, although the node drops the
+  beat. A ring reset clears the commit request, but the core sees the
+  request for up to three more core cycles, so a burst start in that time
+  copies the changed value and runs the whole burst with a coefficient
+  that the controller never armed, while COMMIT_COUNT counts the commit.
+  A chip with one of these releases avoids it by sending no shadow write
+  while ``ring_rst_n`` is low and in the two ring cycles after it rises.
+* The status read guard uses the core-in-reset flag, which ``rst_n``
+  clears at any point of the ring period, in logic that decides
+  ``ring_out_ack`` and all 24 ``ring_out_data`` flops. A status read at
+  the ring edge where ``rst_n`` falls can therefore be acknowledged with
+  data bits partly from the count and partly from the beat. A chip with
+  one of these releases avoids it by reading no status register around
+  the assertion of ``rst_n``.
+
+In release 1.3 the shadow clock gates open only while the node is out of
+reset, and the node reads the flag only through one ring-clock register
+(Monza-DDP specification, sections 3.3 and 5). It is a functional ECO on
+release 1.2's routed layout (``make eco-1.3``, eco/ring_node_reset.tcl and
+mk/release_1_3.mk): six AND gates before the shadow gates' enables, one
+gate input moved to the register's output, and the two cells of release
+1.2's copy of the flag's scan bypass removed, which then had no load. The
+RTL and bench changes are patches that make applies after release 1.2's,
+and the patched copy is synthesized for the equivalence check only. Its
+sign-off configuration is signoff/monza_ddp_1_3.toml, and ``make signoff``
+runs it beside those of releases 1.0 to 1.2. Release 1.3's whole run is
+F12, recorded in runs/signoff_f11.rst: ``make signoff`` with the release
+bars on a clean checkout of 991638b, which rebuilt all four releases from
+synthesis on. The sign-off command passed releases 1.0 to 1.2 there, and
+failed release 1.3 only in ``record``, against a row written on a trial
+layout. With the row renewed from F12's layout, release 1.3's release run
+SO38 on that layout passed, and every project check of the four releases
+passed in F12. The changes that release 1.3 makes for the chip
+are listed below.
+
+=================  ==========================================================  =======
+Item               Release 1.3                                                 Section
+=================  ==========================================================  =======
+Shadow writes      Dropped during a ring reset and at the two ring edges
+                   after its release, as the interface notes give. A write
+                   at the edge of the assertion, with no commit pending, can
+                   still be taken, in part if the gate's latch is caught
+Status reads       A status read at the first ring edge after ``rst_n``        5.2
+                   falls is acknowledged with the counts from before the
+                   reset, and refused from the second
+IDENT              0xDD0002, as in release 1.2
+Views              Release 1.3's LEF and slow and fast Liberty in views/,      2.1
+                   release 1.2's moved to views/release-1.2/. The LEF is
+                   identical to release 1.2's
+Scan chain file    Release 1.2's: the ECO adds no flop                         7.2
+Ports and outline  Unchanged: the same pins, pin order, pin shapes and         3.1
+                   outline as releases 1.1 and 1.2
+=================  ==========================================================  =======
+
 Sections 3.3 and 9 give release 1.1's figures, from F5; F6 repeated them
 (runs/signoff_f6.rst, sections 3 and 4). Elsewhere a figure
 is release 1.0's (F3, or F2 where it says so) and holds for release 1.1
@@ -104,7 +163,9 @@ that F3 did not measure is taken from run F2 and names it.
   release 1.0's.
 
 The figures of release 1.2's layout, views and own checks are given in
-runs/signoff_f10.rst, and no figure of this document is taken from them.
+runs/signoff_f10.rst, and those of release 1.3 in runs/signoff_f11.rst.
+No figure of this document is taken from them but where a release 1.3
+figure names F12.
 
 The table lists the runs behind the block and its releases.
 
@@ -128,6 +189,9 @@ Release 1.1 and 1.0, release runs      ``signoff run ... --release``, SIGNOFF PA
 Release 1.2 layout                     ``make eco-1.2`` on release 1.1's database     F10, runs/signoff_f10.rst
 All three releases' views              Written from the repeatable build              V3, 59ff45e
 All three releases, ``make signoff``   Release bars, own checks of each               F10, runs/signoff_f10.rst
+Release 1.3 layout                     ``make eco-1.3`` on release 1.2's database     F12, runs/signoff_f11.rst
+Release 1.3 views                      ``make views-release-1.3``, LEF and Liberty    E25, 12944c4
+All four releases, ``make signoff``    Release bars, own checks of each               F12, runs/signoff_f11.rst
 =====================================  =============================================  ==================
 
 The die and core outline has been fixed in the flow's settings since the RTL
@@ -144,7 +208,8 @@ floorplan check of F3 held the die to 2313.12 x 1542.24 um and the core to
 
 ``make views`` writes the views below into build/monza_ddp/views for release
 1.0, ``make views-eco`` into build/monza_ddp_eco/views for release 1.1, and
-``make views-1.2`` into build/release-1.2/views for release 1.2. Each
+``make views-1.2`` into build/release-1.2/views for release 1.2 and ``make
+views-1.3`` into build/release-1.3/views for release 1.3. Each
 folder's README.txt names the database, the GDS and the commit that
 they were written from, and the reference pins of the hand-off
 constraints.
@@ -171,15 +236,18 @@ File                           Contents
 
 The abstract and the two timing models are also committed at the root of
 the repository, where the chip can take them without a build. Release
-1.2's stand in views/, release 1.1's in views/release-1.1/ and release
-1.0's in views/release-1.0/. ``make views-release-1.2``, ``make
+1.3's stand in views/, release 1.2's in views/release-1.2/, release 1.1's
+in views/release-1.1/ and release 1.0's in views/release-1.0/. ``make
+views-release-1.3``, ``make views-release-1.2``, ``make
 views-release-eco`` and ``make views-release-1.0`` copy them there from a
 views folder whose README.txt names a clean commit, and each folder's
 README.rst names that commit. The sign-off check ``rebuilt`` of each
 release's configuration holds its files equal to the views of its own
 build, with Liberty figures within 1% or 0.5 ps.
-All three releases' files were written from run V3's layouts
-(commit 59ff45e, runs/signoff_f10.rst, section 3), the first
+Release 1.3's files were written from the ECO stage E25 of the working
+build at commit 2e0acdc (runs/signoff_f11.rst, section 3), whose layout
+F12 rebuilt. The other three releases' files were written from run V3's
+layouts (commit 59ff45e, runs/signoff_f10.rst, section 3), the first
 build on a synthesis netlist in canonical order, which ``make signoff``
 repeats. Release 1.0's files had been F3's (commit 93165e0) and release
 1.1's E3's (272febd), both on a synthesis netlist whose buffer names came
@@ -190,11 +258,13 @@ inputs' constraints (``ring_in_valid`` setup at slow 0.245 against 0.224
 ns in run V1). The LEF files of all three releases are unchanged and
 identical. A chip that took release 1.0's or 1.1's views from the
 earlier commits holds a layout that can no longer be rebuilt byte for
-byte; release 1.2 supersedes both.
+byte; releases 1.2 and 1.3 supersede both.
 
-In release 1.2 the ECO writes the scan chain file beside its final
-database (build/release-1.2/3_2_stitch_scan_chains.txt), and ``make
-views-1.2`` copies it into the views as for the other releases.
+In releases 1.2 and 1.3 the ECO writes the scan chain file beside its
+final database (build/release-1.2/3_2_stitch_scan_chains.txt and
+build/release-1.3/3_2_stitch_scan_chains.txt, which is release 1.2's
+file), and the views targets copy it into the views as for the other
+releases.
 
 2.2 How they are built
 ----------------------
@@ -241,7 +311,8 @@ supplies appear as plain input pins. Scan shift timing must therefore be
 taken from the netlist, the corner SPEF and the shift constraints. The
 models were written from the functional constraints without
 ``set_driving_cell``, and the sessions that wrote them report the slacks
-below for each release (all three in run V3, whose views are committed).
+below for each release (releases 1.0 to 1.2 in run V3 and release 1.3 in
+E25, whose views are committed).
 
 ========  =========  ====================  ====================
 Release   Corner     Worst setup slack     Worst hold slack
@@ -252,11 +323,13 @@ Release   Corner     Worst setup slack     Worst hold slack
 1.1       fast       +3.892 ns             +0.049 ns
 1.2       slow       +1.265 ns             +0.238 ns
 1.2       fast       +3.897 ns             +0.049 ns
+1.3       slow       +1.265 ns             +0.237 ns
+1.3       fast       +3.896 ns             +0.049 ns
 ========  =========  ====================  ====================
 
 In release 1.0 the fast hold slack lies below that of sign-off because
 the inputs have no driving cell here, and its path starts at
-``smp_valid``. In releases 1.1 and 1.2 the buffer beside that pin lifts
+``smp_valid``. In releases 1.1 to 1.3 the buffer beside that pin lifts
 the path (section 3.3).
 
 2.3 Reference pins
@@ -270,14 +343,15 @@ plain SDC with no ``source`` command. Each port budget in them counts from
 the clock pin of one register, given with ``-reference_pin``, which is the
 register of its clock nearest the mean arrival at the slow, typical and
 fast corners together. The pins are the same in both modes, and those
-of the committed views (run V3) are given below.
+of the committed views (run V3, and E25 for release 1.3) are given below.
 
 ============  ================================  ===============================================================
 Clock         Releases                          Reference pin
 ============  ================================  ===============================================================
-``clk``       1.0, 1.1 and 1.2                  ``u_rotator.cordic[5].iteration_pair.out_y[7]$_DFF_P_/CLK``
+``clk``       1.0 to 1.3                        ``u_rotator.cordic[5].iteration_pair.out_y[7]$_DFF_P_/CLK``
 ``ring_clk``  1.0 and 1.1                       ``u_ring_node.g_shadow[2].value[4]$_DFF_P_/CLK``
 ``ring_clk``  1.2                               ``u_ring_node.g_counter_sync[15].u_sync.first_stage$_DFF_PN0_/CLK``
+``ring_clk``  1.3                               ``u_ring_node.counter_settled[8]$_DFF_PN0_/CLK``
 ============  ================================  ===============================================================
 
 In F10's views checks these pins arrive within 7.0 ps of the sign-off
@@ -583,7 +657,7 @@ below brings the block up from power-on.
    order.
 3. Wait for the ring node, which drops the beats at the first two
    ``ring_clk`` edges after ``ring_rst_n`` rises. Status reads (offsets
-   0x7 to 0xA, and 0xD in release 1.2) are acknowledged from the ninth
+   0x7 to 0xA, and 0xD in releases 1.2 and 1.3) are acknowledged from the ninth
    ring cycle after ``ring_rst_n`` rises and from the fifth after
    ``rst_n`` rises. An asynchronous release can add one cycle to each, so
    they are certain to be acknowledged from the tenth and the sixth.
@@ -600,7 +674,7 @@ Reset alone       Effect
 ================  ======================================================================
 ``rst_n``         Abandons the burst in progress. Clears the sequencer, the pipeline
                   controls, the active coefficients and the burst, commit and framing
-                  counters, and in release 1.2 SATURATION_COUNT. ``smp_ready``,
+                  counters, and in releases 1.2 and 1.3 SATURATION_COUNT. ``smp_ready``,
                   ``beam_valid`` and ``beam_meta_valid`` are low. The ring domain, the
                   shadow registers and a pending commit request are kept.
 ``ring_rst_n``    Drops every ring beat, holds every ``ring_out_*`` low and clears the
@@ -611,7 +685,7 @@ Reset alone       Effect
 
 A core reset can cut a burst short after some of its metadata has left, so
 the range-FFT block must apply the burst-complete rule of section 6. In
-release 1.2 a burst that the core reset cuts short at any time before its
+releases 1.2 and 1.3 a burst that the core reset cuts short at any time before its
 count step, three cycles after its last beam, is counted neither in
 BURST_COUNT nor in SATURATION_COUNT, even if a beam part had saturated. A
 burst in flight during a ring reset is counted in both as usual.
@@ -641,11 +715,12 @@ Idle to full standard-cell power    15%              6.85% (2.851 mW idle, 41.61
                                                      busy, typical corner)
 ==================================  ===============  ==================================  ============================
 
-Release 1.2 does not change the latency. Its RTL testbench measures 102
+Releases 1.2 and 1.3 do not change the latency. Its RTL testbench measures 102
 cycles on every column and 8,296 cycles to the last beam, in the run of
 the patched copy named in the verification notes (Monza-DDP verification,
 section 5). Its idle power check runs the patched testbench on the ECO's
-final netlist, and its figures are given in runs/signoff_f7.rst.
+final netlist, and its figures are given in runs/signoff_f7.rst. Release
+1.3's are given in runs/signoff_f11.rst.
 
 7 Test
 ======
@@ -741,7 +816,9 @@ chains. The four chains therefore grow, and flop positions and the lockup
 latches' AFTER values move. The ECO writes release 1.2's scan chain file in
 the format above, and the chip's test flow must read that file, not
 release 1.1's. Its chain lengths, its records and the scan shift
-simulation of the ECO's netlist are given in runs/signoff_f7.rst.
+simulation of the ECO's netlist are given in runs/signoff_f7.rst. Release
+1.3 adds no flop and moves no scan pin, and its scan chain file is release
+1.2's.
 
 The SRAMs are on no chain. Their BIST ports are tied off in the wrapper
 (``A_BIST_EN`` and the other BIST inputs low), ``A_DLY`` is tied high and
@@ -793,7 +870,8 @@ stamps, and later on both GDS files of run F6, release 1.0's and release
 1.1's, with 0 markers of the same 862 rules each (runs/signoff_f6.rst,
 section 6). Release 1.2's sign-off configuration leaves the extra rules out
 as well, and its DRC, LVS and routing figures are given in
-runs/signoff_f7.rst.
+runs/signoff_f7.rst. Release 1.3's configuration leaves them out too, and
+its figures are given in runs/signoff_f11.rst.
 
 The LEF obstructs Metal1 to TopMetal1 over the whole width of the block,
 from the south edge to 1531.53 um. The chip must route over the block on
@@ -844,8 +922,18 @@ SRAM pins (section 8). The items below are known and stay open.
   layouts repeat; the first builds of releases 1.0 and 1.1 (F3, E3), made
   before, cannot be rebuilt byte for byte, and their views were written
   again (runs/signoff_f10.rst, sections 2 and 3).
-* The kit's extra DRC rules have not run on release 1.2's GDS of the
-  repeatable build (runs/signoff_f10.rst, section 9).
+* The kit's extra DRC rules have not run on the GDS of release 1.2 or 1.3
+  of the repeatable build (runs/signoff_f10.rst and runs/signoff_f11.rst,
+  section 9).
+* Releases 1.0, 1.1 and 1.2 carry the two ring node faults of section 1.
+* In release 1.3, with no commit pending, a shadow write at the ring edge
+  at which ``ring_rst_n`` is asserted can still load its shadow register,
+  in part if the gate's latch is caught. ARM needs six new writes after a
+  ring reset, so such a value is never committed. With a commit pending,
+  the reset shuts the gates at least 0.404 ns ahead of the cleared request
+  at the fast corner (F12's ECO stage).
+* IDENT is 0xDD0002 in releases 1.2 and 1.3, so a controller cannot tell
+  them apart by it.
 * In release 1.2 no bench run reaches the wrap of SATURATION_COUNT from 255
   to 0, nor a core reset in the three cycles between a burst's last beam
   and its count step. A torn Gray sample of the count at a core reset

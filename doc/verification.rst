@@ -479,26 +479,29 @@ does. The faults check with all eleven faults then passed 11 of 11 in
 SO18, in F7's SO21 and in the release run SO22 (runs/signoff_f7.rst),
 and in F10's SO25 (runs/signoff_f10.rst).
 
-Release 1.3's figures come from a run of the sign-off command on
-signoff/monza_ddp_1_3.toml with ``--only design,bench`` on the patched copy,
-and from the model tests on the same copy.
+Release 1.3's figures come from run F12's sign-off run SO36 on
+signoff/monza_ddp_1_3.toml (runs/signoff_f11.rst), and the model test
+count from ``make model-test-1.3`` in the CI run on commit 12944c4.
 
 =================================  ===========================================
 Item                               Result
 =================================  ===========================================
 Design check                       14 of 14 items pass
-Bench runs                         12 of 12 pass (16 of 16 items, 26 s)
+Bench runs                         12 of 12 pass (16 of 16 items)
 ``burst_cycles``                   8,296 (limit 8,320)
 ``latency_cycles``                 102 on every column (limit 113)
+Coverage                           99.79% of lines (476 of 477), 99.015% of
+                                   branches (201 of 203)
+Mutants                            30 of 30, control 19 of 20 (survivor 94)
+Faults                             12 of 12 caught by their named runs
+Gate-level simulation              24 of 24 items pass
 Model tests                        67 of 67 pass
 Cases                              12 written
 =================================  ===========================================
 
-Each of the twelve faults of release 1.3's configuration was built into the
-copy with ``RELEASE_1_3_FAULT`` and made its named run fail in a ``--only
-design,bench`` run. Release 1.0's S3 patch was confirmed not to apply to
-the copy. The first mismatch of the two faults that are new to release
-1.3's copy is given below.
+Release 1.0's S3 patch does not apply to the copy, so its release 1.3
+version is planted instead. The first mismatch of the two faults that are
+new to release 1.3's copy, in SO36's faults check, is given below.
 
 ===============================  =====================  ==================================
 Fault                            Run                    First mismatch
@@ -595,7 +598,7 @@ Release 1.3 adds the items below.
   FRAMING_ERRORS are read only in ``status_reset``, where their values
   before the reset are zero. A value other than zero is checked at that
   edge for COMMIT_COUNT and SATURATION_COUNT alone (section 2).
-* Release 1.3's faults were run one by one with ``--only design,bench``,
-  not through the faults check of the sign-off command. The runs of
-  section 5 did not include coverage, mutants or the netlist checks of
-  release 1.3.
+* The torn status read of releases 1.0 to 1.2 cannot be shown in a
+  zero-delay simulation. The structure that prevents it in release 1.3 is
+  checked on the layout by ``make flag-fanout-1.3``, which also rejects
+  release 1.2's layout (runs/signoff_f11.rst, section 4).

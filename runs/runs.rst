@@ -118,6 +118,35 @@ E19    16          ECO on R14       +1.265      0.000      +0.033     -         
 SO24   16          Release on E19   +1.265      0.000      +0.033     -          0      838,975
 E20    16          ECO on E19       +1.265      0.000      +0.033     -          0      843,281
 SO25   16          Release on E20   +1.265      0.000      +0.033     -          0      843,281
+E21    16          ECO, stopped     -           -          -          -          -      -
+E22    16          ECO on E20       +1.265      0.000      +0.033     -          0      843,335
+E23    16          ECO on E20       +1.265      0.000      +0.033     -          0      843,335
+SO26   16          Sign-off on E23  +1.265      0.000      +0.033     -          48     843,335
+E24    16          ECO on E20       +1.265      0.000      +0.033     -          0      843,335
+SO27   16          Partial on E24   -           -          -          -          -      -
+SO28   16          Sign-off on E24  +1.265      0.000      +0.033     -          0      843,335
+E25    16          ECO on E20       +1.265      0.000      +0.033     -          0      843,320
+SO29   16          Partial on E25   +1.265      0.000      +0.033     -          0      -
+P23    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C17    16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R15    16          Route, repair    +1.265      0.000      +0.033     0          0      838,913
+SO30   16          Release on R15   +1.265      0.000      +0.033     -          0      838,913
+E26    16          ECO on R15       +1.265      0.000      +0.033     -          0      838,975
+SO31   16          Release on E26   +1.265      0.000      +0.033     -          0      838,975
+E27    16          ECO on E26       +1.265      0.000      +0.033     -          0      843,281
+SO32   16          Release, stop    -           -          -          -          -      -
+P24    16          Placement        +0.308      0.000      -0.088     -          -      763,882
+C18    16          Clock tree       +0.198      0.000      +0.050     -          -      838,070
+R16    16          Route, repair    +1.265      0.000      +0.033     0          0      838,913
+SO33   16          Release on R16   +1.265      0.000      +0.033     -          0      838,913
+E28    16          ECO on R16       +1.265      0.000      +0.033     -          0      838,975
+SO34   16          Release on E28   +1.265      0.000      +0.033     -          0      838,975
+E29    16          ECO on E28       +1.265      0.000      +0.033     -          0      843,281
+SO35   16          Release on E29   +1.265      0.000      +0.033     -          0      843,281
+E30    16          ECO on E29       +1.265      0.000      +0.033     -          0      843,320
+SO36   16          Release on E30   +1.265      0.000      +0.033     -          0      843,320
+SO37   16          Record on E30    -           -          -          -          -      843,320
+SO38   16          Release on E30   +1.265      0.000      +0.033     -          0      843,320
 =====  ==========  ===============  ==========  =========  =========  =========  =====  ===============
 
 Synthesis areas count logic, flops and clock gates without buffers and ties.
@@ -229,3 +258,28 @@ The records below give the cause and the decision of each run.
   a clean checkout of commit 59ff45e. Every database is byte-identical to
   V3's. SO23, SO24 and SO25 are the sign-off command's runs with the
   release bars on releases 1.0, 1.1 and 1.2, and all three passed
+* E21 to E25 and SO26 to SO29: signoff_f11.rst, section 3, the trials of
+  release 1.3's ECO (eco/ring_node_reset.tcl) in the working build, whose
+  release 1.2 database is byte-identical to E20's. E21 is three starts
+  stopped by the stage's own checks. SO26, ``make signoff-1.3`` on E23,
+  failed routing and drc: the hold closure's extraction had dropped every
+  net's min-area patches (48 DRC markers, 9,759 min-area markers of the
+  router's check). E24 routes once more after the extraction. SO27 is
+  ``--only frozen,routing`` on E24, SO28 ``make signoff-1.3`` with
+  ``--record`` on E24, which failed only ``rebuilt`` (no views yet), and
+  E25 removes the two cells left without a load. SO29 is a partial run on
+  E25 (frozen, routing, goals, structure, electrical, slack, lvs, drc,
+  equiv); its DRC column is that of the main deck
+* P23, C17, R15, SO30, E26, SO31, E27 and SO32: signoff_f11.rst, section
+  6, the stages of run F11, ``make signoff SIGNOFF_ARGS=--release`` on a
+  clean checkout of commit 12944c4 with HOME unset. Its databases equal
+  F10's. SO30 and SO31 failed only lvs, where Magic crashed without HOME,
+  release 1.3's part stopped at its start on a signature file that release
+  1.2's part refreshed at the same time, and F11 was stopped during SO32
+* P24, C18, R16, SO33, E28, SO34, E29, SO35, E30 and SO36: signoff_f11.rst,
+  section 6, the stages of run F12, the same command on a clean checkout
+  of commit 991638b with HOME set to an empty folder. Every database is
+  byte-identical to the working build's (E30 to E25's). SO33 to SO35
+  passed; SO36 failed only ``record``, against a row written on E24. SO37
+  renewed that row with ``--only ... --record``, and SO38 is release 1.3's
+  release run on E30 after it

@@ -112,7 +112,7 @@ runs/signoff_f10.rst (section 9) and the earlier run records they name.
   synthesis netlist in a canonical order (scripts/canonical_netlist.py),
   so the layouts repeat. The first builds of releases 1.0 and 1.1 (F3,
   E3) came before it and can't be rebuilt byte for byte, so the views of
-  all three releases were written again from the repeatable build.
+  releases 1.0 to 1.2 were written again from the repeatable build.
 - The patched synthesis names one FFT delay line's flops differently from
   release 1.0's (four words of 36 bits there, two of 72 here).
   eco/cone_patch.py pairs them by their input functions, and the sign-off

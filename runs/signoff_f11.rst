@@ -180,8 +180,8 @@ E25).
 The sign-off command's crossings check takes ``rst_n`` into the reset
 synchronizers and follows the synchronized reset no further. Its report
 (crossings/crossings.tsv) was the same 187 lines for release 1.2
-(``--only crossings`` on the working build) and release 1.3 (SO28), and
-holds these lines for the resets in ``func``:
+(``--only crossings`` on the working build, and SO35) and release 1.3
+(SO28, and SO36), and holds these lines for the resets in ``func``:
 
 ::
 
